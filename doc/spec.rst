@@ -498,14 +498,22 @@ table.
 ====================================  ==========================================
 Quantity                              Value
 ====================================  ==========================================
-Core width                            152.982 um (2,833 sites of 0.054 um)
+Core width                            153.036 um (2,834 sites of 0.054 um)
 Core height                           230.040 um (852 rows of 0.27 um)
 Utilization at the floorplan          45.9%
-Height to width                       1.5037
+Height to width                       1.5032
 Margins, west and east                1.458 um
 Margins, south and north              2.160 um
-Die                                   155.898 x 234.360 um
+Die                                   155.952 x 234.360 um
+Die area                              36,548.9 um2
 ====================================  ==========================================
+
+The outline is frozen with the RTL, and its die area is a sign-off goal of
+at most 36,600 um2. That bound is the die of the 46% outline above, rounded
+up to the next 100 um2, so that a later floorplan may not grow the block
+while the chip keeps its slot for it. A netlist that grows by more than
+about 0.1% of the core area no longer fits the bound at 46%, and must be
+absorbed by utilization instead.
 
 Both macro rows lie flush with the core edges. The south margin is a whole
 number of rows and of M4 track pitches, so the next-hop pins land on M4
@@ -777,6 +785,12 @@ so that path is 656 bits wide, and template bytes 0 to 5 are not registered
 at all. The kit's complex AND-OR cells also absorb most of the select
 logic. The size is not raised further, since every cell must serve the
 function.
+
+The sign-off limits cap the block at 47,000 instances, about twice the
+planned size, which leaves room for the spread that synthesis settings
+alone give. The planned size stays the synthesized count, less than half
+of the requirements' estimate of about 50,000 instances, for the reasons
+given above.
 
 The flip-flops of synthesis run 2 (``HOLD_DEPTH`` = 2) and run 4
 (``HOLD_DEPTH`` = 3) are given by unit in the following table.

@@ -81,9 +81,19 @@ so the trees of the neighbors can be balanced against it. The port budgets
 (the Catamaran-ENC specification, section 6.2) count from the mean clock
 arrival at the block's registers.
 
-In layout run route-2 the latest arrival is 300.1 ps at SS and 188.4 ps at
-FF over every flip-flop and SRAM clock pin, with a spread of 19.4 ps and
-19.0 ps. Sign-off run signoff-2 gives a mean arrival of 268.1 ps at SS.
+In layout run route-3 the latest arrival is 300.7 ps at SS and 182.2 ps at
+FF over every flip-flop and SRAM clock pin, with a spread of 33.1 ps and
+25.1 ps. The SRAM rows are clocked about 15 ps ahead of the flip-flops.
+
+The block repairs its internal hold to 1 ps above sign-off's requirement
+(the Catamaran-ENC specification, section 6.4) and leaves no hold margin
+for the chip. The chip must therefore time the block under the conditions
+it was signed off with, which leave internal hold as it is:
+
+* ``clk`` reaches its pin with a transition of at most 80 ps;
+* flat timing reads the block's SPEF, with clock reconvergence pessimism
+  removal, 5% OCV and the block's hold uncertainty of 8 ps;
+* the block's Liberty models are used only for its port paths.
 
 ``scan_clk`` (200 MHz) and ``clk`` must never run together. Both must be
 stopped low whenever ``test_mode`` changes, because the clock mux is built

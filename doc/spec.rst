@@ -357,8 +357,10 @@ Unit             Gated register groups
 ``u_holdq``      each entry
 ===============  =======================================================================
 
-The SRAM clock pins are connected to the register tree after it is built,
-so they are balanced with the flip-flops. The limits of the tree are given
+The SRAM clock pins are connected to the register tree after it is built.
+Each macro row is led 15 ps ahead of the mean arrival at the flip-flops,
+which the SRAM read paths, the most critical of the block, gain for setup
+and the SRAM inputs gain for hold. The limits of the tree are given
 in the following table. They hold at every corner and count every flip-flop
 and every SRAM clock pin.
 
@@ -376,12 +378,56 @@ Registers on port paths                     within the sign-off port-skew window
 The insertion delay is capped because the resolver and the deparser share
 the core clock and balance their own trees against this one.
 
-In layout run route-2, the latest clock arrival over every flip-flop and
-SRAM clock pin is 300.1 ps at SS and 188.4 ps at FF, with a spread of
-19.4 ps and 19.0 ps, measured by the project's clock check. Sign-off run
-signoff-2 gives a mean arrival of 268.1 ps at SS, a skew of 16.5 ps, a
-clock-pin slew of 36.0 ps at TT and a spread of 8.1 ps among the registers
-on port paths.
+In layout run route-3, the latest clock arrival over every flip-flop and
+SRAM clock pin is 300.7 ps at SS and 182.2 ps at FF, with a spread of
+33.1 ps and 25.1 ps, measured by the layout flow over the same sinks.
+
+6.4 Hold margin
+---------------
+
+The layout flow repairs hold at the FF corner to a margin above the zero
+slack that sign-off requires, with the constraints' 8 ps of hold
+uncertainty and 5% OCV already in both. The margin covers what the flow
+does not see, and each part of it is measured, as given in the following
+table.
+
+=================  ==============  ==========================================================
+Part               Margin          Measured
+=================  ==============  ==========================================================
+Flow to sign-off   1 ps            The flow's hold at FF on the extracted layout is 0.7 ps
+                                   above sign-off's in runs route-2 and signoff-2 (+19.6 and
+                                   +18.9 ps), and 0.8 ps above in route-3 (+8.8 and +8.0 ps).
+Block to chip      0 ps            Hold inside the block does not move when the transition at
+                                   the ``clk`` pin goes from 5 to 80 ps (routes 2 and 3, FF).
+                                   Every sink lies behind the clock mux, so the chip's tree
+                                   is common to both ends of every internal path.
+SRAM view          5 ps, SRAM      The SRAM has a typical view only. Its 50 ps hold
+                   inputs only     requirement is raised by 10%, the factor of two on the
+                                   5% OCV that the constraints give its delays.
+Routing            5 ps, before    Detailed routing took at most 4.6 ps of hold from the
+                   detailed route  global-route estimate among the endpoints within 10 ps of
+                                   the margin (route-3, 789 endpoints).
+=================  ==============  ==========================================================
+
+The routed layout is repaired to 1 ps, the flow-to-sign-off difference
+rounded up, and the ECO stage runs whenever an endpoint is below it on the
+extracted parasitics. Every stage raises the SRAM's hold check by 10%, and
+the stages before detailed routing repair to 6 ps, so that routing leaves
+nothing for the ECO stage in the normal case. The chip keeps the block's
+part of the bargain by the conditions in the Catamaran-ENC integration
+notes, section 3.
+
+The hold cells of the routed layout are counted by the class of the
+endpoint that each serves (run route-3). The scan stitches take 69% of
+them. Stitched neighbours are clocked 2.8 ps apart (standard deviation,
+84 of 5,920 stitches over 10 ps) and lie about 2 um apart (median), and a
+stitch's slack barely depends on its length, so reordering the chains by
+arrival or length gains little. The worst stitches cross from one
+holding-queue entry to another, between gated branches about 30 ps
+apart. The
+kit's delay cells ``HB1xp67`` to ``HB4xp67``, which the flow otherwise
+bars with the other fractional cells, are open to hold repair alone. One
+delay cell then serves where a chain of buffers was needed before.
 
 7. Scan and test
 ================

@@ -59,6 +59,7 @@ proc read_timing {} {
     if {[info exists ::clock_tree_built] && $::clock_tree_built} {
         set_propagated_clock [all_clocks]
     }
+    set_timing_derate -cell_check -early $::sram_hold_check_derate [get_lib_cells */$::sram_master]
     source $::tech_set_rc
     set_dont_use $::dont_use_cells
     set_dont_use $::slvt_cells
@@ -81,6 +82,20 @@ proc report_stage_timing {stage} {
         append summary [format ", worst hold %.1f ps" [worst_slack -min]]
     }
     puts $summary
+}
+
+# Hold repair alone may use the delay cells. Before detailed routing the
+# margin includes the routing allowance.
+proc repair_hold {{routed 0}} {
+    set margin [expr {$routed ? $::hold_margin : $::hold_margin + $::hold_route_allowance}]
+    if {[llength $::hold_delay_cells]} {
+        unset_dont_use $::hold_delay_cells
+    }
+    repair_timing -hold -hold_margin $margin -max_utilization $::max_utilization \
+        -max_buffer_percent $::hold_buffer_percent
+    if {[llength $::hold_delay_cells]} {
+        set_dont_use $::hold_delay_cells
+    }
 }
 
 # The share of SLVT cells stops the flow above the specification's limit.

@@ -4,6 +4,7 @@
 # ============================================================================
 
 source [file join [file dirname [info script]] common.tcl]
+source [file join [file dirname [info script]] hold_census.tcl]
 
 open_stage 7_dplace $repair_corners
 read_timing
@@ -187,7 +188,7 @@ foreach entry $row_buffers {
         set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
         set spread [expr {[tcl::mathfunc::max {*}$times] - [tcl::mathfunc::min {*}$times]}]
         set slowed [expr {max([clock_arrival [first_load $net $row_buffer] slow] - [dict get $before $net], 0)}]
-        set cost [expr {abs($mean - $register_mean) + 3 * $slowed}]
+        set cost [expr {abs($mean - $register_mean + $::sram_clock_advance) + 3 * $slowed}]
         if {![llength $best] || $cost < [lindex $best 1]} {
             set best [list $net $cost $mean $spread $slowed]
         }
@@ -218,8 +219,16 @@ unset_dont_use $slvt_cells
 set_dont_use $dont_use_cells
 
 repair_timing -setup -setup_margin $setup_margin -max_utilization $max_utilization
-repair_timing -hold -hold_margin $hold_margin -max_utilization $max_utilization \
-    -max_buffer_percent $hold_buffer_percent
+
+set census $report_dir/8_cts.hold_census.rpt
+file delete $census
+report_hold_distribution $census "Hold slack at FF by endpoint class before hold repair"
+if {[info exists ::env(PNR_SAVE_PREHOLD)]} {
+    write_db $::env(PNR_SAVE_PREHOLD)
+}
+repair_hold
+report_hold_distribution $census "Hold slack at FF by endpoint class after hold repair"
+report_hold_cells $census
 
 set_placement_padding -global -left $placement_padding -right $placement_padding
 detailed_placement

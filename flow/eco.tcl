@@ -4,6 +4,7 @@
 # ============================================================================
 
 source [file join [file dirname [info script]] common.tcl]
+source [file join [file dirname [info script]] hold_census.tcl]
 
 open_stage 10_route $repair_corners
 set ::clock_tree_built 1
@@ -18,10 +19,10 @@ set_placement_padding -global -left $placement_padding -right $placement_padding
 # Violations on extracted parasitics
 # ----------------------------------------------------------------------------
 
-# Endpoints that miss setup or hold, and pins over a slew or capacitance
-# limit of the libraries or the SDC
+# Endpoints that miss setup or fall short of the hold margin, and pins over
+# a slew or capacitance limit of the libraries or the SDC
 proc violation_count {} {
-    return [expr {[sta::endpoint_violation_count max] + [sta::endpoint_violation_count min]
+    return [expr {[sta::endpoint_violation_count max] + [hold_shortfall_count $::hold_margin]
                   + [sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
 }
 
@@ -75,6 +76,7 @@ proc touched_nets {before} {
 set violations [violation_count]
 puts "11_eco: $violations violations before the first round"
 report_stage_timing 11_eco_start
+write_hold_slacks $report_dir/11_eco_start.hold_slacks.txt
 
 # ----------------------------------------------------------------------------
 # Rounds
@@ -90,8 +92,7 @@ while {$violations > 0 && $round < $eco_rounds} {
     global_route -start_incremental
     repair_design -max_utilization $max_utilization
     repair_timing -setup -setup_margin $setup_margin -max_utilization $max_utilization
-    repair_timing -hold -hold_margin $hold_margin -max_utilization $max_utilization \
-        -max_buffer_percent $hold_buffer_percent
+    repair_hold 1
     detailed_placement
     set nets [touched_nets $before]
     foreach net $nets {

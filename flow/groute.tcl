@@ -4,6 +4,7 @@
 # ============================================================================
 
 source [file join [file dirname [info script]] common.tcl]
+source [file join [file dirname [info script]] hold_census.tcl]
 
 open_stage 8_cts $repair_corners
 set ::clock_tree_built 1
@@ -45,8 +46,7 @@ route_globally -end_incremental -congestion_report_file $report_dir/9_groute.rep
 
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin $setup_margin -max_utilization $max_utilization
-repair_timing -hold -hold_margin $hold_margin -max_utilization $max_utilization \
-    -max_buffer_percent $hold_buffer_percent
+repair_hold
 global_route -start_incremental
 detailed_placement
 route_globally -end_incremental -congestion_report_file $report_dir/9_groute.repair_timing.congestion.rpt
@@ -58,6 +58,7 @@ route_globally -end_incremental -congestion_report_file $report_dir/9_groute.rep
 check_placement -verbose
 estimate_parasitics -global_routing
 report_stage_timing 9_groute
+write_hold_slacks $report_dir/9_groute.hold_slacks.txt
 report_clock_arrival 9_groute
 report_slvt_share
 report_design_area

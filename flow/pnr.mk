@@ -55,7 +55,7 @@ endef
 RUN_PNR = $(PNR) $(1) > $(PNR_BUILD)/$(2).log 2>&1 || { tail -n 30 $(PNR_BUILD)/$(2).log; exit 1; }
 
 .PHONY: floorplan bumps place dplace check-floorplan test-floorplan-check
-.PHONY: cts groute route eco final gds views image
+.PHONY: cts groute route eco final gds views image hold-census
 .PHONY: FORCE
 FORCE:
 
@@ -179,13 +179,13 @@ test-floorplan-check: $(PNR_BUILD)/7_dplace.odb
 # ----------------------------------------------------------------------------
 
 $(PNR_BUILD)/8_cts.sum: $(PNR_BUILD)/7_dplace.sum FORCE
-	$(call write_stamp,flow/cts.tcl $(PNR_COMMON),Clock tree|Repair at placement|Repair after the tree,$<)
+	$(call write_stamp,flow/cts.tcl flow/hold_census.tcl $(PNR_COMMON),Clock tree|Repair at placement|Repair after the tree,$<)
 
 $(PNR_BUILD)/8_cts.odb: $(PNR_BUILD)/8_cts.sum $(PNR_BUILD)/7_dplace.odb
 	$(call RUN_PNR,flow/cts.tcl,8_cts)
 
 $(PNR_BUILD)/9_groute.sum: $(PNR_BUILD)/8_cts.sum FORCE
-	$(call write_stamp,flow/groute.tcl $(PNR_COMMON),Clock tree|Global route|Repair at placement|Repair after the tree,$<)
+	$(call write_stamp,flow/groute.tcl flow/hold_census.tcl $(PNR_COMMON),Clock tree|Global route|Repair at placement|Repair after the tree,$<)
 
 $(PNR_BUILD)/9_groute.odb: $(PNR_BUILD)/9_groute.sum $(PNR_BUILD)/8_cts.odb
 	$(call RUN_PNR,flow/groute.tcl,9_groute)
@@ -197,7 +197,7 @@ $(PNR_BUILD)/10_route.odb: $(PNR_BUILD)/10_route.sum $(PNR_BUILD)/9_groute.odb
 	$(call RUN_PNR,flow/droute.tcl,10_route)
 
 $(PNR_BUILD)/11_eco.sum: $(PNR_BUILD)/10_route.sum FORCE
-	$(call write_stamp,flow/eco.tcl $(PNR_COMMON),Clock tree|Detailed route|ECO|Repair at placement|Repair after the tree,$<)
+	$(call write_stamp,flow/eco.tcl flow/hold_census.tcl $(PNR_COMMON),Clock tree|Detailed route|ECO|Repair at placement|Repair after the tree,$<)
 
 $(PNR_BUILD)/11_eco.odb: $(PNR_BUILD)/11_eco.sum $(PNR_BUILD)/10_route.odb
 	$(call RUN_PNR,flow/eco.tcl,11_eco)
@@ -245,6 +245,22 @@ $(PNR_BUILD)/catamaran_enc_routed.png: $(FINAL_DEF) flow/image.tcl flow/settings
 final: $(FINAL_DEF)
 gds: $(FINAL_GDS)
 image: $(PNR_BUILD)/catamaran_enc_placed.png $(PNR_BUILD)/catamaran_enc_routed.png
+
+# ----------------------------------------------------------------------------
+# Hold census
+# ----------------------------------------------------------------------------
+
+# Hold slack by endpoint class at FF in the flow's own view and in each
+# sign-off mode, and the hold cells by the class that they serve
+CENSUS_MODES   := flow func shift
+CENSUS_REPORTS := $(foreach mode,$(CENSUS_MODES),$(PNR_BUILD)/reports/census_$(mode).rpt)
+
+$(PNR_BUILD)/reports/census_%.rpt: $(FINAL_DEF) flow/census.tcl flow/hold_census.tcl
+	PNR_CENSUS_DB=$(PNR_BUILD)/final.odb PNR_CENSUS_SPEF=$(PNR_BUILD)/final.spef PNR_CENSUS_MODE=$* \
+	    PNR_CENSUS_REPORT=$@ $(PNR) flow/census.tcl > $(PNR_BUILD)/census_$*.log 2>&1 \
+	    || { tail -n 30 $(PNR_BUILD)/census_$*.log; exit 1; }
+
+hold-census: $(CENSUS_REPORTS)
 
 # ----------------------------------------------------------------------------
 # Hand-off views

@@ -211,13 +211,17 @@ set clock_gate_output      GCLK
 set clock_max_skew         40
 
 # Each SRAM row gets a row buffer, fed from the net ahead of the clock gates
-# that brings the row nearest the mean register arrival, and every SRAM
-# clock pin a buffer of its own. The nearest nets are tried.
+# that brings the row nearest its target arrival, and every SRAM clock pin
+# a buffer of its own. The nearest nets are tried.
 set sram_clock_pin         clk
 set sram_clock_buffer      BUFx8_ASAP7_75t_L
 set sram_row_buffer        BUFx16f_ASAP7_75t_L
 set sram_row_buffer_offset 2.0
 set sram_clock_tries       16
+
+# The SRAM rows aim this far (ps) ahead of the register mean. Their read
+# paths gain it, and their inputs gain it for hold.
+set sram_clock_advance     15
 
 # Limits of the specification, in ps at every corner
 set clock_latency_limit    350
@@ -227,11 +231,18 @@ set clock_skew_limit       80
 # Repair after the tree
 # ----------------------------------------------------------------------------
 
-# Hold is repaired to 25 ps at the fast corner. Flat timing at the top
-# reads hold inside a block a few ps worse than the block alone, and the
-# neighbours share this clock.
-set hold_margin            25
+# Hold margins in ps at the fast corner, derived in the specification. The
+# routed design is repaired to hold_margin. Stages before detailed routing
+# add what routing was measured to take from hold. The SRAM's hold check is
+# raised by its own factor, because its view is typical only.
+set hold_margin            1
+set hold_route_allowance   5
+set sram_hold_check_derate 1.10
 set hold_buffer_percent    40
+
+# The kit's delay cells are barred with the other fractional cells, and
+# only hold repair may use them.
+set hold_delay_cells       {HB*xp67_ASAP7_75t_R HB*xp67_ASAP7_75t_L}
 
 # Every legalization from the tree on keeps a site free on each side of a
 # cell, which spreads the densest rows. Without it the global router left
@@ -243,8 +254,9 @@ set placement_padding      1
 # ----------------------------------------------------------------------------
 
 # Share of each layer's capacity held back from the global router, and
-# its rounds against overflow
-set route_adjustment       0.25
+# its rounds against overflow. At 0.25 single edges of the adjusted
+# capacity overflowed by one track while their layers had free tracks.
+set route_adjustment       0.20
 set route_iterations       100
 
 # ----------------------------------------------------------------------------

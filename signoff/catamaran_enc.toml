@@ -109,3 +109,37 @@ names  = [
          "hdr_bytes[7]"
 ]
 reason = "the longest beat is 82 bytes, end-justified, so lanes 0 to 45 and the top bit of the byte count are always 0 and are tied off"
+
+# ----------------------------------------------------------------------------
+# Review faults
+# ----------------------------------------------------------------------------
+
+# Each patch puts a fault of the design review back into the RTL, and the
+# run that the review names must fail on it
+[[fault]]
+patch = "tests/cases/fault_R1_stalled_nexthop_address.patch"
+fails = "bench:run/test=stalls"
+
+[[fault]]
+patch = "tests/cases/fault_R2_late_nexthop_row.patch"
+fails = "bench:run/test=stalls"
+
+[[fault]]
+patch = "tests/cases/fault_R3_gated_valid_bits.patch"
+fails = "bench:run/test=reset_traffic"
+
+[[fault]]
+patch = "tests/cases/fault_R4_ports_without_reset.patch"
+fails = "bench:run/test=reset_traffic"
+
+[[fault]]
+patch = "tests/cases/fault_R5_ttl_wraps.patch"
+fails = "bench:run/test=limits"
+
+[[fault]]
+patch = "tests/cases/fault_S1_synchronizer_on_clk.patch"
+fails = "bench:run/test=scan_exit"
+
+[[fault]]
+patch = "tests/cases/fault_S4_unstaged_write_hi.patch"
+fails = "bench:run/test=tables"

@@ -242,9 +242,18 @@ $(FINAL_GDS): $(PNR_BUILD)/13_gds.sum $(FINAL_DEF)
 $(PNR_BUILD)/catamaran_enc_routed.png: $(FINAL_DEF) flow/image.tcl flow/settings.tcl
 	$(call draw_layout,$(FINAL_DEF),routed)
 
+# The README picture colours the cells by unit and names the SRAMs. OpenROAD
+# has eight fixed highlight colours and no legend, so KLayout draws it.
+README_IMAGE_LEFS = $(CELL_LEFS) $(CELL_LEFS_SLVT) $(MACRO_LEF)
+
+$(PNR_BUILD)/catamaran_enc_readme.png: $(FINAL_DEF) flow/image_readme.py
+	$(KLAYOUT_PYTHON) flow/image_readme.py --def $(FINAL_DEF) --lefs $(README_IMAGE_LEFS) --out $@ \
+	    > $(basename $@).log 2>&1 || { tail -n 30 $(basename $@).log; exit 1; }
+
 final: $(FINAL_DEF)
 gds: $(FINAL_GDS)
-image: $(PNR_BUILD)/catamaran_enc_placed.png $(PNR_BUILD)/catamaran_enc_routed.png
+image: $(PNR_BUILD)/catamaran_enc_placed.png $(PNR_BUILD)/catamaran_enc_routed.png \
+       $(PNR_BUILD)/catamaran_enc_readme.png
 
 # ----------------------------------------------------------------------------
 # Hold census

@@ -8,7 +8,7 @@ include flow/platform.mk
 endif
 include tools/sim_checks.mk
 
-.PHONY: check-scan check-reset-x test-checks
+.PHONY: check-scan check-reset-x test-checks test-view-sdc-check
 
 CHECKS_DIR        := build/checks
 CHECKS_SEED       ?= 1
@@ -157,5 +157,37 @@ test-checks:
 	    $(call reset_run,$$dir,$(CHECKS_RTL_MODELS) $(patsubst rtl/%,$$dir/rtl/%,$(CHECKS_RTL_FILES))); status=$$?; \
 	    $(call check_refusal,$$dir/check.log,$$status,$$name,$$expect); \
 	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+# ----------------------------------------------------------------------------
+# Bad hand-off SDCs
+# ----------------------------------------------------------------------------
+
+# A view SDC case is a sed script for the generated SDC of the mode named on
+# its second line, and the comparison with the committed SDC must then fail
+# with the text on its first line. It must also fail on a missing SDC.
+VIEW_SDC_CASES := $(wildcard tests/cases/view_sdc_*.sed)
+
+test-view-sdc-check: $(VIEW_SDCS) $(VIEW_FINAL) $(PNR_BUILD)/final.v
+	@test -n "$(VIEW_SDC_CASES)" || { echo "FAIL: no view SDC case in tests/cases"; exit 1; }
+	@passed=0; failed=0; \
+	for case in $(VIEW_SDC_CASES); do \
+	    name=$$(basename $$case .sed); \
+	    dir=$(CHECKS_CASE_DIR)/$$name; \
+	    expect=$$(sed -n '1s/^# expect: //p' $$case); \
+	    mode=$$(sed -n '2s/^# mode: //p' $$case); \
+	    test -n "$$expect" && test -n "$$mode" || { echo "FAIL: $$name has no expect or mode line"; failed=$$((failed + 1)); continue; }; \
+	    rm -rf $$dir; mkdir -p $$dir/sdc; \
+	    sdc=catamaran_enc.$$mode.sdc; \
+	    if ! sed -f $$case $(VIEW_DIR)/$$sdc > $$dir/sdc/$$sdc || cmp -s $(VIEW_DIR)/$$sdc $$dir/sdc/$$sdc; then \
+	        echo "FAIL: $$name could not be applied to $$sdc"; failed=$$((failed + 1)); continue; \
+	    fi; \
+	    ( $(call view_sdc_check,$$dir/sdc,$$dir/check,$$mode,$(VIEW_CHECK_CORNERS)) ) > $$dir/check.log 2>&1; status=$$?; \
+	    $(call check_refusal,$$dir/check.log,$$status,$$name,$$expect); \
+	done; \
+	dir=$(CHECKS_CASE_DIR)/view_sdc_missing; rm -rf $$dir; mkdir -p $$dir/sdc; \
+	( $(call view_sdc_check,$$dir/sdc,$$dir/check,func,slow) ) > $$dir/check.log 2>&1; status=$$?; \
+	$(call check_refusal,$$dir/check.log,$$status,view_sdc_missing,cannot read); \
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0

@@ -155,8 +155,10 @@ LEF                    abstract with signal pins, supply pins in the openings an
                        obstructions up to M7
 Liberty                one timing model for each corner (SS, TT, FF)
 Netlist                the final Verilog netlist, with the scan chains
-SPEF                   parasitics extracted from the routed layout
-SDC                    the constraints of the ``func`` and ``shift`` modes
+SPEF                   the one extraction of the routed layout, for every corner
+SDC                    self-contained constraints of the ``func`` and ``shift``
+                       modes
+Scan chains            the order of every chain and the shift protocol
 Pin order              ``pins/resolver.pins`` and ``pins/deparser.pins``
 Bump openings          ``build/pnr/catamaran_enc.bump_openings.txt`` and the feed
                        points in ``signoff/catamaran_enc.bumps.toml``
@@ -172,27 +174,130 @@ RC value. ``make check-tech`` compares the result with the kit's LEF. The
 chip's technology must be built with the same script, so that the block and
 the chip see the same rules.
 
-``make views`` writes the hand-off views to ``build/pnr/views/``, as given in
-the following table.
+``make views`` writes every file of the following table to
+``build/pnr/views/``, from the final database, its SPEF, netlist and GDS.
 
-==============================  ==========================================
-File                            View
-==============================  ==========================================
-``catamaran_enc.gds``           Layout, seven-metal stack
-``catamaran_enc.lef``           Abstract with pins, obstructions and the
-                                supply pins in the bump openings
-``catamaran_enc_ss.lib``        Timing model at SS (also ``_tt``, ``_ff``)
-``catamaran_enc.v``             Final netlist
-``catamaran_enc_ss.spef``       Parasitics (also ``_tt``, ``_ff``)
-``catamaran_enc.func.sdc``      Functional constraints
-``catamaran_enc.shift.sdc``     Scan shift constraints
-==============================  ==========================================
+====================================  ==============================================
+File                                  Content
+====================================  ==============================================
+``catamaran_enc.gds``                 Layout, seven-metal stack
+``catamaran_enc.lef``                 Abstract with pins, obstructions and the
+                                      supply pins in the bump openings
+``catamaran_enc.v``                   Final netlist
+``catamaran_enc.rcx_patterns.spef``   Parasitics, one extraction for every corner
+``catamaran_enc.func.sdc``            Functional constraints, self-contained
+``catamaran_enc.shift.sdc``           Scan shift constraints, self-contained
+``catamaran_enc_ss.lib``              Timing model at SS (also ``_tt``, ``_ff``)
+``catamaran_enc.scan_chains.txt``     Scan chains and shift protocol
+``catamaran_enc.func.model.sdc``      Functional constraints without
+                                      ``set_driving_cell``, which the timing
+                                      models are written from
+``catamaran_enc_ss.model.rpt``        Worst paths and clock insertion delay of
+                                      the SS model (also ``_tt``, ``_ff``)
+``func.sdc.log``                      Log of the functional constraints (also
+                                      ``shift.sdc.log``)
+``ss.log``                            Log of the SS model (also ``tt.log``,
+                                      ``ff.log``)
+``lef.log``                           Log of the abstract
+====================================  ==============================================
 
-The kit has one set of extraction rules, so the three parasitics files hold
-the same extraction.
+6.1 Constraints
+---------------
 
-The SRAM timing views are typical only, so the Liberty models and every
-timing figure through the SRAMs are estimates.
+The committed constraints source a file of the sign-off installation and
+read a variable of the layout flow, so they are not handed over.
+``flow/view_sdc.tcl`` loads the final database with its SPEF at SS, TT and
+FF, runs the committed SDC of each mode with the clock tree built, and
+writes every constraint back with its objects by name, under the section
+titles and comments of the committed file. The result sources no file,
+sets no variable and reads in OpenSTA as it stands. Its first lines name
+the script, the committed SDC and the database it was written from.
+
+The clock is propagated, and every port budget counts from the clock pin of
+one register, named with ``-reference_pin``. The script picks the register
+whose arrival lies nearest the mean clock arrival at all three corners,
+where sign-off picks one for each corner. ``make check-view-sdc`` holds the
+difference to at most 1 ps. At SS and at FF, each in a session of its own,
+it times every port path (each endpoint of a path from an input port, and
+each output port, for setup and hold) under the committed and under the
+generated SDC of each mode. It fails on a slack that differs by more than
+1 ps, on a port path that only one side times, on a constraint that the
+timer writes back differently (the reference pin aside) and on a generated
+SDC that OpenSTA does not read cleanly. The report is
+``build/checks/view_sdc/view_sdc.rpt``. ``make test-view-sdc-check`` shows
+it failing on the bad SDCs of ``tests/cases/view_sdc_*.sed`` and on a
+missing one.
+
+The comparison on the current final database gave the results in the
+following table. In both modes the budgets count from
+``u_template.stage3_template[321]$_DFF_P_/CLK``.
+
+=====  ======  ==========  ================
+Mode   Corner  Port paths  Worst difference
+=====  ======  ==========  ================
+func   SS      2,295       0.445 ps
+func   FF      2,295       0.336 ps
+shift  SS      2,358       0.445 ps
+shift  FF      2,358       0.336 ps
+=====  ======  ==========  ================
+
+6.2 Timing models
+-----------------
+
+Each Liberty model is written by ``flow/views.tcl`` in a session of its own
+corner, from ``catamaran_enc.func.model.sdc``. That file is the generated
+functional SDC without its ``set_driving_cell`` lines, because a driver on
+the clock port would be counted into every arc of the model. The model
+carries the clock insertion delay of ``clk`` as its minimum and maximum
+clock tree paths, without derates. The values for a rising edge at the
+smallest input transition, which ``catamaran_enc_*.model.rpt`` records, are
+given in the following table for the current final database.
+
+======  ========================  ================================  =========  =========
+Corner  Model                     Written from                      Minimum    Maximum
+======  ========================  ================================  =========  =========
+SS      ``catamaran_enc_ss.lib``  ``catamaran_enc.func.model.sdc``  243.7 ps   275.4 ps
+TT      ``catamaran_enc_tt.lib``  ``catamaran_enc.func.model.sdc``  183.0 ps   210.5 ps
+FF      ``catamaran_enc_ff.lib``  ``catamaran_enc.func.model.sdc``  148.9 ps   174.7 ps
+======  ========================  ================================  =========  =========
+
+The layout tool leaves exceptions with ``-to`` out of a model, so the models
+keep the arcs to ``scan_out``. Chip-level timing of the functional mode must
+cut them, as ``catamaran_enc.func.sdc`` does. The SRAM timing views are
+typical only, so the Liberty models and every timing figure through the
+SRAMs are estimates.
+
+6.3 Parasitics
+--------------
+
+The kit ships one set of extraction rules (``rcx_patterns.rules``), which
+holds a single RC model and no RC corners. The block is therefore extracted
+once, with those rules and the kit's via resistances as in sign-off, and
+``catamaran_enc.rcx_patterns.spef`` serves the SS, TT and FF timing alike.
+
+6.4 Scan chains
+---------------
+
+``flow/scan_view.py`` traces the chains of the final netlist with the
+tracer of the project's scan check and writes
+``catamaran_enc.scan_chains.txt``. Its header states the shift and exit
+protocol of the Catamaran-ENC interface specification, section 10. Each
+line below it that holds data starts with a keyword, as given in the
+following table, and the fields are separated by blanks.
+
+=========  =====================================================================
+Keyword    Fields
+=========  =====================================================================
+``chain``  chain number, scan input, scan output, length, polarity of the
+           scan output
+``flop``   chain number, position from 1 at the scan input, polarity,
+           instance name
+=========  =====================================================================
+
+Polarity is given against the bit shifted in at the chain's scan input, as
+``true`` or ``inverted``. A scan flip-flop has only an inverted output, so
+the polarity alternates along a chain. Each of the 16 chains holds 371
+flip-flops and inverts from ``scan_in`` to ``scan_out``.
 
 7. M6/M7 track split
 ====================

@@ -1,0 +1,8 @@
+# expect: slack differs
+# mode: func
+# ============================================================================
+# view_sdc_budget_changed.sed
+# hdr_ready input budget 2 ps longer in the generated SDC
+# ============================================================================
+
+/set_input_delay .* -max 500 \[get_ports hdr_ready\]/s/-max 500/-max 502/

@@ -164,8 +164,8 @@ test-checks:
 # Bad hand-off SDCs
 # ----------------------------------------------------------------------------
 
-# A view SDC case is a sed script for the generated SDC of the mode named on
-# its second line, and the comparison with the committed SDC must then fail
+# A view SDC case is a sed script for the generated SS and FF SDCs of the
+# mode named on its second line, and the comparison with the committed SDC must then fail
 # with the text on its first line. It must also fail on a missing SDC.
 VIEW_SDC_CASES := $(wildcard tests/cases/view_sdc_*.sed)
 
@@ -179,9 +179,15 @@ test-view-sdc-check: $(VIEW_SDCS) $(VIEW_FINAL) $(PNR_BUILD)/final.v
 	    mode=$$(sed -n '2s/^# mode: //p' $$case); \
 	    test -n "$$expect" && test -n "$$mode" || { echo "FAIL: $$name has no expect or mode line"; failed=$$((failed + 1)); continue; }; \
 	    rm -rf $$dir; mkdir -p $$dir/sdc; \
-	    sdc=catamaran_enc.$$mode.sdc; \
-	    if ! sed -f $$case $(VIEW_DIR)/$$sdc > $$dir/sdc/$$sdc || cmp -s $(VIEW_DIR)/$$sdc $$dir/sdc/$$sdc; then \
-	        echo "FAIL: $$name could not be applied to $$sdc"; failed=$$((failed + 1)); continue; \
+	    applied=1; \
+	    for view in ss ff; do \
+	        sdc=catamaran_enc.$$mode.$$view.sdc; \
+	        if ! sed -f $$case $(VIEW_DIR)/$$sdc > $$dir/sdc/$$sdc || cmp -s $(VIEW_DIR)/$$sdc $$dir/sdc/$$sdc; then \
+	            applied=0; \
+	        fi; \
+	    done; \
+	    if [ $$applied = 0 ]; then \
+	        echo "FAIL: $$name could not be applied to the $$mode SDCs"; failed=$$((failed + 1)); continue; \
 	    fi; \
 	    ( $(call view_sdc_check,$$dir/sdc,$$dir/check,$$mode,$(VIEW_CHECK_CORNERS)) ) > $$dir/check.log 2>&1; status=$$?; \
 	    $(call check_refusal,$$dir/check.log,$$status,$$name,$$expect); \

@@ -13,6 +13,7 @@ TOLERANCE_PS = 1.0
 LISTED_PATHS = 10
 SECTIONS = ("inputs setup", "inputs hold", "outputs setup", "outputs hold")
 CORNER_NAMES = {"slow": "SS", "typical": "TT", "fast": "FF"}
+VIEW_NAMES = {"slow": "ss", "typical": "tt", "fast": "ff"}
 
 GROUP = re.compile(r"^(max|min)_delay/(setup|hold) group (.+)$")
 ENDPOINT = re.compile(r"^(\S+) \([^()]*\)\s+(-?[\d.]+)\s+(-?[\d.]+)\s+(-?[\d.]+) \((MET|VIOLATED)\)$")
@@ -173,15 +174,15 @@ def main():
     failures = []
     rows = []
     for mode in options.modes:
-        sdc = f"{options.sdc_dir}/catamaran_enc.{mode}.sdc"
-        if not Path(sdc).is_file():
-            failures.append(f"{mode}: cannot read {sdc}")
-        try:
-            readback_verdict(directory, mode, sdc)
-        except ReportError as error:
-            failures.append(f"{mode}: readback: {error}")
         for corner in options.corners:
             label = f"{mode} {CORNER_NAMES.get(corner, corner)}"
+            sdc = f"{options.sdc_dir}/catamaran_enc.{mode}.{VIEW_NAMES[corner]}.sdc"
+            if not Path(sdc).is_file():
+                failures.append(f"{label}: cannot read {sdc}")
+            try:
+                readback_verdict(directory, f"{mode}.{corner}", sdc)
+            except ReportError as error:
+                failures.append(f"{label}: readback: {error}")
             try:
                 count, (difference, key) = compare(directory, mode, corner, failures)
             except ReportError as error:

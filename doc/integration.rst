@@ -157,7 +157,7 @@ Liberty                one timing model for each corner (SS, TT, FF)
 Netlist                the final Verilog netlist, with the scan chains
 SPEF                   the one extraction of the routed layout, for every corner
 SDC                    self-contained constraints of the ``func`` and ``shift``
-                       modes
+                       modes, one file for each corner
 Scan chains            the order of every chain and the shift protocol
 Pin order              ``pins/resolver.pins`` and ``pins/deparser.pins``
 Bump openings          ``build/pnr/catamaran_enc.bump_openings.txt`` and the feed
@@ -185,17 +185,19 @@ File                                  Content
                                       supply pins in the bump openings
 ``catamaran_enc.v``                   Final netlist
 ``catamaran_enc.rcx_patterns.spef``   Parasitics, one extraction for every corner
-``catamaran_enc.func.sdc``            Functional constraints, self-contained
-``catamaran_enc.shift.sdc``           Scan shift constraints, self-contained
+``catamaran_enc.func.ss.sdc``         Functional constraints at SS,
+                                      self-contained (also ``.tt``, ``.ff``)
+``catamaran_enc.shift.ss.sdc``        Scan shift constraints at SS,
+                                      self-contained (also ``.tt``, ``.ff``)
 ``catamaran_enc_ss.lib``              Timing model at SS (also ``_tt``, ``_ff``)
-``catamaran_enc.scan_chains.txt``     Scan chains and shift protocol
-``catamaran_enc.func.model.sdc``      Functional constraints without
-                                      ``set_driving_cell``, which the timing
-                                      models are written from
+``catamaran_enc_ss.model.sdc``        Functional constraints at SS without
+                                      ``set_driving_cell``, which the SS model
+                                      is written from (also ``_tt``, ``_ff``)
 ``catamaran_enc_ss.model.rpt``        Worst paths and clock insertion delay of
                                       the SS model (also ``_tt``, ``_ff``)
-``func.sdc.log``                      Log of the functional constraints (also
-                                      ``shift.sdc.log``)
+``catamaran_enc.scan_chains.txt``     Scan chains and shift protocol
+``func.ss.sdc.log``                   Log of the functional constraints at SS
+                                      (also the other modes and corners)
 ``ss.log``                            Log of the SS model (also ``tt.log``,
                                       ``ff.log``)
 ``lef.log``                           Log of the abstract
@@ -206,64 +208,72 @@ File                                  Content
 
 The committed constraints source a file of the sign-off installation and
 read a variable of the layout flow, so they are not handed over.
-``flow/view_sdc.tcl`` loads the final database with its SPEF at SS, TT and
-FF, runs the committed SDC of each mode with the clock tree built, and
-writes every constraint back with its objects by name, under the section
-titles and comments of the committed file. The result sources no file,
-sets no variable and reads in OpenSTA as it stands. Its first lines name
-the script, the committed SDC and the database it was written from.
+``flow/view_sdc.tcl`` loads the final database with its SPEF at one corner,
+runs the committed SDC of a mode with the clock tree built, and writes
+every constraint back with its objects by name, under the section titles
+and comments of the committed file. The result sources no file, sets no
+variable and reads in OpenSTA as it stands. Its first lines name the
+script, the committed SDC, the database and the corner it was written
+from.
 
 The clock is propagated, and every port budget counts from the clock pin of
-one register, named with ``-reference_pin``. The script picks the register
-whose arrival lies nearest the mean clock arrival at all three corners,
-where sign-off picks one for each corner. ``make check-view-sdc`` holds the
-difference to at most 1 ps. At SS and at FF, each in a session of its own,
-it times every port path (each endpoint of a path from an input port, and
-each output port, for setup and hold) under the committed and under the
-generated SDC of each mode. It fails on a slack that differs by more than
-1 ps, on a port path that only one side times, on a constraint that the
-timer writes back differently (the reference pin aside) and on a generated
-SDC that OpenSTA does not read cleanly. The report is
-``build/checks/view_sdc/view_sdc.rpt``. ``make test-view-sdc-check`` shows
-it failing on the bad SDCs of ``tests/cases/view_sdc_*.sed`` and on a
-missing one.
+the register whose arrival lies nearest the mean clock arrival, named with
+``-reference_pin``. Sign-off times one corner a session and picks that
+register anew in each, and the register differs between corners. Each
+corner therefore has its own SDC, and the files of one mode differ only in
+that pin. Clock reconvergence pessimism removal between the reference pin
+and a port's register moves port slacks by a few ps from one register to
+another, so a single pin for all corners would not give sign-off's slacks.
 
-The comparison on the current final database gave the results in the
-following table. In both modes the budgets count from
-``u_template.stage3_template[321]$_DFF_P_/CLK``.
+``make check-view-sdc`` compares the two. At SS and at FF, each in a session
+of its own, it times every port path (each endpoint of a path from an input
+port, and each output port, for setup and hold) under the committed SDC and
+under the generated SDC of that corner, in each mode. It fails on a slack
+that differs by more than 1 ps, on a port path that only one side times, on
+a constraint that the timer writes back differently (the reference pin
+aside) and on a generated SDC that OpenSTA does not read cleanly. The
+report is ``build/checks/view_sdc/view_sdc.rpt``. ``make
+test-view-sdc-check`` shows it failing on the bad SDCs of
+``tests/cases/view_sdc_*.sed`` and on a missing one.
 
-=====  ======  ==========  ================
-Mode   Corner  Port paths  Worst difference
-=====  ======  ==========  ================
-func   SS      2,295       0.445 ps
-func   FF      2,295       0.336 ps
-shift  SS      2,358       0.445 ps
-shift  FF      2,358       0.336 ps
-=====  ======  ==========  ================
+The comparison on the final database of layout run route-3 gave the results
+in the following table.
+
+=====  ======  ==========  ================  ==============================================
+Mode   Corner  Port paths  Worst difference  Reference pin
+=====  ======  ==========  ================  ==============================================
+func   SS      2,295       0.000 ps          ``u_aligner.aligned_header[47]$_DFF_P_/CLK``
+func   FF      2,295       0.000 ps          ``u_holdq.g_entry[2].data[322]$_DFF_P_/CLK``
+shift  SS      2,358       0.000 ps          ``u_aligner.aligned_header[47]$_DFF_P_/CLK``
+shift  FF      2,358       0.000 ps          ``u_holdq.g_entry[2].data[322]$_DFF_P_/CLK``
+=====  ======  ==========  ================  ==============================================
+
+At TT both modes count from ``u_holdq.g_entry[2].data[419]$_DFF_P_/CLK``.
 
 6.2 Timing models
 -----------------
 
 Each Liberty model is written by ``flow/views.tcl`` in a session of its own
-corner, from ``catamaran_enc.func.model.sdc``. That file is the generated
-functional SDC without its ``set_driving_cell`` lines, because a driver on
-the clock port would be counted into every arc of the model. The model
-carries the clock insertion delay of ``clk`` as its minimum and maximum
-clock tree paths, without derates. The values for a rising edge at the
-smallest input transition, which ``catamaran_enc_*.model.rpt`` records, are
-given in the following table for the current final database.
+corner, from ``catamaran_enc_ss.model.sdc`` (``_tt``, ``_ff``). That file is
+the generated functional SDC of the corner without its
+``set_driving_cell`` lines, because a driver on the clock port would be
+counted into every arc of the model. The model carries the clock insertion
+delay of ``clk`` as its minimum and maximum clock tree paths, without
+derates. The values for a rising edge at the smallest input transition,
+which ``catamaran_enc_*.model.rpt`` records, are given in the following
+table for the final database of route-3.
 
-======  ========================  ================================  =========  =========
-Corner  Model                     Written from                      Minimum    Maximum
-======  ========================  ================================  =========  =========
-SS      ``catamaran_enc_ss.lib``  ``catamaran_enc.func.model.sdc``  243.7 ps   275.4 ps
-TT      ``catamaran_enc_tt.lib``  ``catamaran_enc.func.model.sdc``  183.0 ps   210.5 ps
-FF      ``catamaran_enc_ff.lib``  ``catamaran_enc.func.model.sdc``  148.9 ps   174.7 ps
-======  ========================  ================================  =========  =========
+======  ========================  ==============================  =========  =========
+Corner  Model                     Written from                    Minimum    Maximum
+======  ========================  ==============================  =========  =========
+SS      ``catamaran_enc_ss.lib``  ``catamaran_enc_ss.model.sdc``  235.1 ps   276.0 ps
+TT      ``catamaran_enc_tt.lib``  ``catamaran_enc_tt.model.sdc``  174.3 ps   207.0 ps
+FF      ``catamaran_enc_ff.lib``  ``catamaran_enc_ff.model.sdc``  139.9 ps   168.8 ps
+======  ========================  ==============================  =========  =========
 
 The layout tool leaves exceptions with ``-to`` out of a model, so the models
 keep the arcs to ``scan_out``. Chip-level timing of the functional mode must
-cut them, as ``catamaran_enc.func.sdc`` does. The SRAM timing views are
+cut them, as ``catamaran_enc.func.ss.sdc`` does. The SRAM timing views are
 typical only, so the Liberty models and every timing figure through the
 SRAMs are estimates.
 

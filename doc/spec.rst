@@ -696,17 +696,18 @@ pins and grid, in which:
 
 The own-net M7 in each opening (24 straps) is a supply pin of the block and
 the feed of the IR-drop analysis, with one source point on each strap at
-the opening's centre line. The floorplan of synthesis run 3 holds 4 columns
-by 6 rows of openings, 12 for each net, as given in the following table
-(die coordinates).
+the opening's centre line. The floorplan of layout runs route-2 and route-3
+holds 4 columns by 6 rows of openings, 12 for each net, as given in the
+following table (die coordinates, from
+``build/pnr/catamaran_enc.bump_openings.txt``).
 
 ======================  =========================================  ============
 Column x                Row y, k = 0 to 5                          Net at k = 0
 ======================  =========================================  ============
-9.936 to 25.936 um      9.168 + 40 k to 25.168 + 40 k um           VDD
-49.936 to 65.936 um     same                                       VSS
-89.936 to 105.936 um    same                                       VDD
-129.936 to 145.936 um   same                                       VSS
+9.488 to 25.488 um      10.192 + 40 k to 26.192 + 40 k um          VDD
+49.488 to 65.488 um     same                                       VSS
+89.488 to 105.488 um    same                                       VDD
+129.488 to 145.488 um   same                                       VSS
 ======================  =========================================  ============
 
 The net alternates along each column and each row.

@@ -55,7 +55,7 @@ endef
 RUN_PNR = $(PNR) $(1) > $(PNR_BUILD)/$(2).log 2>&1 || { tail -n 30 $(PNR_BUILD)/$(2).log; exit 1; }
 
 .PHONY: floorplan bumps place dplace check-floorplan test-floorplan-check
-.PHONY: cts groute route eco final gds views image hold-census
+.PHONY: cts groute route eco final gds views image hold-census port-slack
 .PHONY: FORCE
 FORCE:
 
@@ -272,6 +272,23 @@ $(PNR_BUILD)/reports/census_%.rpt: $(FINAL_DEF) flow/census.tcl flow/hold_census
 hold-census: $(CENSUS_REPORTS)
 
 # ----------------------------------------------------------------------------
+# Port slack
+# ----------------------------------------------------------------------------
+
+# Worst setup and hold slack of each port group, one corner a session
+PORT_SLACK_REPORTS := $(foreach mode,func shift,$(foreach corner,slow fast,$(PNR_BUILD)/reports/ports.$(mode).$(corner).rpt))
+
+$(PNR_BUILD)/reports/ports.%.rpt: $(FINAL_DEF) flow/port_slack.tcl constraints/catamaran_enc.func.sdc \
+                                  constraints/catamaran_enc.shift.sdc
+	PNR_PORT_MODE=$(basename $*) PNR_PORT_CORNER=$(subst .,,$(suffix $*)) PNR_PORT_REPORT=$@ \
+	    $(PNR) flow/port_slack.tcl > $(basename $@).log 2>&1 || { tail -n 30 $(basename $@).log; exit 1; }
+
+$(PNR_BUILD)/reports/ports.rpt: $(PORT_SLACK_REPORTS)
+	{ head -n 1 $<; for report in $^; do tail -n +2 $$report; done; } > $@
+
+port-slack: $(PNR_BUILD)/reports/ports.rpt
+
+# ----------------------------------------------------------------------------
 # Hand-off views
 # ----------------------------------------------------------------------------
 
@@ -381,8 +398,9 @@ include checks/targets.mk
 
 # Every stage is brought up to date through the GDS, ECO included. The
 # sign-off command then runs whole, and the project's own checks, the
-# hand-off views and the hold census after it whatever its verdict. The command keeps a recipe line of its own, apart
-# from $(MAKE), so that make -n never starts it.
+# hand-off views, the hold census, the port-slack report and the pictures
+# after it, whatever its verdict. The command keeps a recipe line of its
+# own, apart from $(MAKE), so that make -n never starts it.
 SIGNOFF_CONFIG := signoff/catamaran_enc.toml
 
 .PHONY: signoff
@@ -392,7 +410,7 @@ SIGNOFF_ARGS ?=
 signoff: $(FINAL_GDS) $(FINAL_DEF) $(PNR_BUILD)/final.v
 	@signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS); echo $$? > $(PNR_BUILD)/signoff.status
 	@$(MAKE) --no-print-directory check-floorplan check-scan check-reset-x check-targets \
-	    check-view-sdc test-view-sdc-check views hold-census; echo $$? >> $(PNR_BUILD)/signoff.status
+	    check-view-sdc test-view-sdc-check views hold-census port-slack image; echo $$? >> $(PNR_BUILD)/signoff.status
 	@command=$$(sed -n 1p $(PNR_BUILD)/signoff.status); checks=$$(sed -n 2p $(PNR_BUILD)/signoff.status); \
 	echo "signoff: command exit $$command, own checks exit $$checks"; \
 	test "$$command" = 0 && test "$$checks" = 0

@@ -275,8 +275,9 @@ hold-census: $(CENSUS_REPORTS)
 # Port slack
 # ----------------------------------------------------------------------------
 
-# Worst setup and hold slack of each port group, one corner a session
-PORT_SLACK_REPORTS := $(foreach mode,func shift,$(foreach corner,slow fast,$(PNR_BUILD)/reports/ports.$(mode).$(corner).rpt))
+# Worst setup and hold slack of each port group, one corner a session, and
+# the clock arrival at the sinks in the functional mode
+PORT_SLACK_REPORTS := $(foreach mode,func shift,$(foreach corner,slow typical fast,$(PNR_BUILD)/reports/ports.$(mode).$(corner).rpt))
 
 $(PNR_BUILD)/reports/ports.%.rpt: $(FINAL_DEF) flow/port_slack.tcl constraints/catamaran_enc.func.sdc \
                                   constraints/catamaran_enc.shift.sdc
@@ -284,7 +285,8 @@ $(PNR_BUILD)/reports/ports.%.rpt: $(FINAL_DEF) flow/port_slack.tcl constraints/c
 	    $(PNR) flow/port_slack.tcl > $(basename $@).log 2>&1 || { tail -n 30 $(basename $@).log; exit 1; }
 
 $(PNR_BUILD)/reports/ports.rpt: $(PORT_SLACK_REPORTS)
-	{ head -n 1 $<; for report in $^; do tail -n +2 $$report; done; } > $@
+	{ head -n 1 $<; for report in $^; do awk 'NR > 1 && $$1 != "clock" && $$1 != "clk"' $$report; done; \
+	  echo; grep -h '^clock ' $^ | head -n 1; grep -h '^clk ' $^; } > $@
 
 port-slack: $(PNR_BUILD)/reports/ports.rpt
 

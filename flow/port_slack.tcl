@@ -1,6 +1,7 @@
 # ============================================================================
 # port_slack.tcl
-# Worst slack of each port group at one corner
+# Worst slack of each port group at one corner, and in the functional mode
+# the clock arrival over every flip-flop and SRAM clock pin
 # ============================================================================
 
 source [file join [file dirname [info script]] common.tcl]
@@ -41,6 +42,16 @@ dict for {group entry} $groups {
     lassign $entry side ports
     puts $channel [format "%-6s %-6s %-12s %10s %10s" $mode [string toupper [dict get $view_names $corner]] \
         $group [worst $side $ports max] [worst $side $ports min]]
+}
+if {$mode eq "func"} {
+    set times [lmap pin [clock_sink_pins] {clock_arrival $pin $corner}]
+    set least   [tcl::mathfunc::min {*}$times]
+    set largest [tcl::mathfunc::max {*}$times]
+    set mean    [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+    puts $channel [format "%-6s %-6s %-12s %10s %10s %10s %10s" clock corner sinks least mean largest spread]
+    puts $channel [format "%-6s %-6s %-12d %10.1f %10.1f %10.1f %10.1f" clk \
+        [string toupper [dict get $view_names $corner]] [llength $times] $least $mean $largest \
+        [expr {$largest - $least}]]
 }
 close $channel
 puts "port_slack: wrote $report"

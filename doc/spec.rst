@@ -417,6 +417,15 @@ nothing for the ECO stage in the normal case. The chip keeps the block's
 part of the bargain by the conditions in the Catamaran-ENC integration
 notes, section 3.
 
+The block-to-chip part rests on this block's own measurement, not on a flat
+chip run. The sign-off command's notes on closing (its help page
+``closing``, ASAP7 at 20,000 cells and more) report that flat timing of an
+ASAP7 top read hold inside a block 4 to 6 ps worse than the block alone.
+No part of the margin is set for that. The block's worst hold at FF in
+sign-off is +8.0 ps in both modes (run signoff-4), which would still cover
+such a loss, and flat timing with the chip remains the check that settles
+it.
+
 The hold cells of the routed layout are counted by the class of the
 endpoint that each serves (run route-3). The scan stitches take 69% of
 them. Stitched neighbours are clocked 2.8 ps apart (standard deviation,

@@ -27,6 +27,8 @@ signoff-1   whole sign-off       +119      0         +1        0         0      
 route-2     GDS                  +76       0         +20       0         0      4,414
 signoff-2   whole sign-off       +78       0         +19       0         0      4,679
 signoff-3   SIGNOFF PASS         +78       0         +19       0         0      4,679
+route-3     GDS                  +114      0         +9        0         0      4,345
+signoff-4   SIGNOFF PASS         +115      0         +8        0         0      4,345
 ==========  ===================  ========  ========  ========  ========  =====  ==========
 
 The synthesis figures of syn-1 are the timer's report with ideal clocks and
@@ -34,5 +36,7 @@ fan-out wires, before any buffering. From route-1 on, hold is the worst
 slack at the FF corner, overflow is that of global routing and DRC counts
 the router's markers. The area of the layout runs is the flow's count of
 standard cells; the sign-off rows give the sign-off's count, which leaves
-out taps and fill. The slack of signoff-1 is not a sign-off figure,
+out taps and fill. Route-3 gives the flow's figures on the extracted layout
+and sign-off's cell area, since its layout is the one that signoff-4 rebuilt
+and judged. The slack of signoff-1 is not a sign-off figure,
 because the flip-flops' pins had no parasitics in that run.

@@ -15,40 +15,86 @@ the egress deparser on a 1,024-bit bus. Table writes and read-backs travel in
 the same stream. It is one flat level, `catamaran_enc`, on ASAP7 with M8 and M9
 removed from the stack, at 1.0 GHz.
 
-![Routed layout of run route-2: template banks along the north edge, next-hop banks along the south edge, the datapath in the band between them, the holding queue along the east edge, and the M5 and M6 grid](runs/images/catamaran_enc_routed.png)
+![Routed layout of run route-3 at small size: the five template banks along the north edge and the four next-hop banks along the south edge, named; the units in colour in the band between them, with the holding queue along the east edge; the resolver pins on the west edge and the deparser pins on the east edge; the supply grid left out](runs/images/catamaran_enc_readme.png)
 
-**Status: signed off.** `make signoff`, run from a clean checkout of commit
-cce1724, rebuilt the block to GDS and gave SIGNOFF PASS, and the project's
-own checks passed (run signoff-3 in `runs/`). The RTL is frozen at commit
-24ba1f6 (the specification, section 13). `signoff/pending` holds one row of
-the project's own: the locked planned size, which differs from the
-requirements.
+The picture is drawn by `flow/image_readme.py` from the routed DEF of run
+route-3. The full routed picture with the M5 to M7 grid is
+`runs/images/catamaran_enc_routed.png`.
+
+**Status: signed off under the updated limits; release 1.0 pending its
+release run.** `make signoff`, run from a clean checkout of commit 0585dd9,
+rebuilt the block to GDS and gave SIGNOFF PASS, and every own check passed
+(run signoff-4 in `runs/`, which wrote `runs/signoff.csv`). The RTL is frozen
+at commit 24ba1f6 (the specification, section 13). `signoff/pending` is
+empty.
 
 ## Targets and results
 
 Each target of the specification is given against its measured figure and the
-run that gave it (records in `runs/`).
+run that gave it (records in `runs/`). Every figure comes from the layout of
+route-3, which signoff-4 rebuilt from commit 0585dd9.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock at SS (0.63 V, 100 C) | 1.0 GHz, setup slack >= 0 | +77.8 ps | signoff-3 |
-| Hold at FF | slack >= 0 | +18.9 ps | signoff-3 |
-| Uncertainty, setup / hold | 30 ps / 8 ps | in the constraints, judged by sign-off | signoff-3 |
-| Descriptor input / header output delay | 400 ps / 500 ps | in the constraints, judged by sign-off | signoff-3 |
-| Clock insertion delay / skew | <= 350 ps / <= 80 ps | 300.1 ps / 19.4 ps at SS, 188.4 ps / 19.0 ps at FF | route-2 |
-| Throughput | 1 header per cycle | 1.000 | signoff-3, bench `+test=workload` |
-| Latency without backpressure | <= 10 cycles | 7 | signoff-3, bench `+test=workload` |
-| Modes | functional and scan shift, full scan, clock gating | 16 chains of 371 flip-flops, 15 clock gates; shift setup +2,478.9 ps, hold +18.9 ps | signoff-3 |
-| SLVT share | <= 35% of cells | 0.33% | route-2 |
-| Outline | 1:1.5, 46% at the start | 1:1.503, 45.9% at the floorplan, 49.9% routed | place-2, signoff-3 |
-| Pin sides | descriptors and clock west, header bus east | floorplan check passes | route-2 |
-| Routing layers | signals M2 to M7, nothing on V7, M8, V8, M9 | M2 to M7; no shape on V7, M8, V8, M9 | route-2 |
-| Grid tracks on M6 / M7 | <= 25% each | 21.4% / 22.8% (signals 12.2% / 5.2%) | route-2 |
-| Static IR drop | <= 3% per rail, 4 mW per SRAM | 1.36% (9.49 mV), estimate | signoff-3 |
-| Size | about 50,000 instances | 23,401 synthesized (planned size corrected) | syn-1 |
+| Core clock at SS (0.63 V, 100 C) | 1.0 GHz, setup slack >= 0 | +115.0 ps (`func`) | signoff-4 |
+| Hold at FF | slack >= 0 | +8.0 ps in `func` and `shift` | signoff-4 |
+| Uncertainty, setup / hold | 30 ps / 8 ps, 5% OCV | in the constraints, judged by sign-off | signoff-4 |
+| Descriptor input / header output delay | 400 ps / 500 ps | in the constraints; worst port-group slack at SS +110.9 ps (`desc_inputs`), at FF hold +12.4 ps | signoff-4, `make port-slack` |
+| Clock insertion delay / skew | <= 350 ps / <= 80 ps | latest 300.7 ps, spread 33.1 ps at SS; 182.2 ps, 25.1 ps at FF (flow, 5% OCV, every flip-flop and SRAM clock pin); sign-off skew 25.5 ps | route-3, signoff-4 |
+| Throughput | 1 header per cycle | 1.000 | signoff-4, bench `+test=workload` |
+| Latency without backpressure | <= 10 cycles | 7 | signoff-4, bench `+test=workload` |
+| Modes | functional and scan shift, full scan, clock gating | 16 chains of 371 flip-flops, 15 clock gates; shift setup +2,520.6 ps, hold +8.0 ps | signoff-4 |
+| SLVT share | <= 35% of cells | 0.27% | signoff-4, own checks |
+| Outline | 1:1.5, 46% at the start; die area at most 36,600 um2 (goal) | 155.952 x 234.360 um (1:1.503), 36,548.9 um2; 45.9% at the floorplan, 48.9% routed | place-2, signoff-4 |
+| Pin sides | descriptors and clock west, header bus east | floorplan check passes | signoff-4, own checks |
+| Routing layers | signals M2 to M7, nothing on V7, M8, V8, M9 | M2 to M7; no shape on V7, M8, V8, M9 | signoff-4 |
+| Grid tracks on M6 / M7 | <= 25% each | 21.4% / 22.8% | signoff-4, own checks |
+| Static IR drop | <= 3% per rail, 4 mW per SRAM | VDD 1.22%, VSS 1.28% (8.96 mV), estimate | signoff-4 |
+| Power | estimate | 78.95 mW on the workload at TT, of which SRAMs 62.13 mW | signoff-4 |
+| Size | about 50,000 instances; limit 47,000 cells | 23,401 synthesized, 27,989 placed (planned size corrected) | syn-1, signoff-4 |
+| Hold cells | derived margin (the specification, section 6.4) | 1,464, against 5,305 at the old 25 ps margin | route-3 |
+
+The requirements estimate about 50,000 instances. The design synthesizes to
+23,401, because no beat reaches output lanes 0 to 45 and template bytes 0 to
+5 are never stored; nothing was padded or cut. The locked ceiling of 47,000
+cells is about twice that count (the specification, section 12).
 
 Figures through the SRAMs, the power and the IR drop rest on the SRAM's
 typical-only view and are estimates.
+
+## Closed and open
+
+Closed: every check of the sign-off command in signoff-4 (29 passed, 5 with
+nothing to judge), the project's own checks (floorplan, pins, bumps, scan
+shift through every chain, four-state reset, clock, SLVT, tracks, GDS
+layers), the hand-off views with their SDC comparison (every port path
+within 1 ps at SS and FF in both modes), and the seven review faults, each
+seen to fail the bench run that the design review names.
+
+Open or left out, each with its reason in the run records:
+
+- The SRAM timing views are typical only; every figure through an SRAM, the
+  power and the IR drop are estimates.
+- The DRC deck runs on 77 of the die's 384 windows, as the sign-off command
+  draws them, and 115,193 markers of 12 rules that stock blocks also break
+  are not judged.
+- LVS traces metal and vias only: the kit has no LVS deck.
+- Equivalence is proved with `scan_en` at 0 and the scan outputs left out;
+  the shift through every chain is an own check.
+- Review case S3 has no planted fault: without the blocking of the SRAM
+  enables during reset, the one extra access that a descriptor in flight
+  makes reaches no port within the protocol, so no bench run can see it
+  (the design review, section 2). The bench run `reset_writes` checks the
+  interface's rule (a caught write leaves the whole old or the whole new
+  row), which holds with or without the blocking, so it cannot show that
+  fault.
+- Flat timing with a chip was not run. The hold margin leaves nothing for
+  the chip (the specification, section 6.4), and the chip must time the
+  block under the conditions of the integration notes, section 3. The
+  sign-off command's notes report hold inside an ASAP7 block 4 to 6 ps worse
+  in flat timing than alone; the block's +8.0 ps would cover that, but no
+  run here shows it.
+- The hold census runs in the layout tool's timer, not in sign-off's.
 
 ## Use
 
@@ -59,7 +105,11 @@ simulator:
 
 Other targets: `make syn` (synthesis), `make place` (floorplan, global
 placement and scan chains), `make gds` (clock tree, routing, ECO, fill and
-GDS), `make views` (hand-off views), `make equivalence`, the own checks
+GDS), `make views` (hand-off views), `make check-view-sdc` (hand-off SDCs
+against the committed constraints), `make hold-census` (hold cells and
+slack by endpoint class), `make port-slack` (worst slack of each port group
+and the clock arrival at each corner), `make image` (pictures),
+`make equivalence`, the own checks
 `make check-floorplan check-scan check-reset-x check-targets`, and
 `make signoff`, which rebuilds everything and runs the whole sign-off and
 the own checks. `.ci/run` is what CI runs on every landing.

@@ -81,9 +81,9 @@ so the trees of the neighbors can be balanced against it. The port budgets
 (the Catamaran-ENC specification, section 6.2) count from the mean clock
 arrival at the block's registers.
 
-In layout run route-3 the latest arrival is 300.7 ps at SS and 182.2 ps at
-FF over every flip-flop and SRAM clock pin, with a spread of 33.1 ps and
-25.1 ps. The SRAM rows are clocked about 15 ps ahead of the flip-flops.
+The insertion delay and skew of the released layout at each corner are
+given in section 8.1. The SRAM rows are clocked about 15 ps ahead of the
+flip-flops.
 
 The block repairs its internal hold to 1 ps above sign-off's requirement
 (the Catamaran-ENC specification, section 6.4) and leaves no hold margin
@@ -203,6 +203,10 @@ File                                  Content
 ``lef.log``                           Log of the abstract
 ====================================  ==============================================
 
+The released files are those that ``make views`` wrote in the whole
+sign-off run release-1.0, from a clean checkout of the release commit, on
+the layout of run route-3.
+
 6.1 Constraints
 ---------------
 
@@ -249,6 +253,15 @@ shift  FF      2,358       0.000 ps          ``u_holdq.g_entry[2].data[322]$_DFF
 =====  ======  ==========  ================  ==============================================
 
 At TT both modes count from ``u_holdq.g_entry[2].data[419]$_DFF_P_/CLK``.
+
+Sign-off picks its reference pin with its own extraction, and on the same
+layout it picked ``u_aligner.aligned_header[333]`` at SS,
+``u_aligner.aligned_header[111]`` at TT and
+``u_aligner.g_fine[0].fine_copy[5]`` at FF (run signoff-4). In sign-off's
+timer the pins of the generated SDCs arrive 0.7 ps, 0.1 ps and 0.2 ps later
+than those, so sign-off's port slacks and those of the generated SDCs
+differ by about that much. The comparison above is made in one timer, where
+both sides use the same pin.
 
 6.2 Timing models
 -----------------
@@ -316,5 +329,120 @@ Without M8 and M9, the grid shares M6 and M7 with signals. The straps of the
 grid may take at most 25% of the tracks on each of M6 and M7, and the pad
 contact openings count in that share. The split between supply and signal
 tracks is measured on the routed layout by the project's track check. In
-run route-2 the grid takes 21.4% of the M6 tracks and 22.8% of the M7
-tracks, and signal wires take 12.2% and 5.2%.
+runs route-2 and route-3 the grid takes 21.4% of the M6 tracks and 22.8% of
+the M7 tracks; in route-2 signal wires took 12.2% and 5.2%.
+
+8. Figures of release 1.0
+=========================
+
+The figures in this section are those of the layout of run route-3, which
+the whole sign-off runs signoff-4 and release-1.0 rebuilt from a clean
+checkout and signed off (``runs/``). Each names the report that gives it.
+Everything through the SRAMs, the power and the IR drop rest on the SRAM's
+typical-only view and are estimates.
+
+8.1 Clock insertion delay and skew
+----------------------------------
+
+The arrival of the rising edge of ``clk``, from the ``clk`` pin, is given
+at each corner in the following table. The layout tool's figures are its
+late arrival under the committed constraints (5% OCV) over all 5,947 clock
+pins, the 5,938 flip-flops and the nine SRAMs, from ``make port-slack``
+(``build/pnr/reports/ports.rpt``, one corner a session). Sign-off's figures
+are the arrivals at the 5,938 flip-flops in its timing run of the
+functional mode. The Liberty models carry the minimum and maximum clock
+tree paths of section 6.2.
+
+======  ===========================  ===========================  ===============
+Corner  Layout tool, least / mean /  Sign-off, least / mean /     Liberty model,
+        largest (spread)             largest (spread)             min / max
+======  ===========================  ===========================  ===============
+SS      267.6 / 287.8 / 300.7 ps     250.4 / 263.9 / 275.9 ps     235.1 / 276.0 ps
+        (33.1 ps)                    (25.5 ps)
+TT      197.1 / 215.2 / 224.4 ps     186.2 / 198.0 / 206.6 ps     174.3 / 207.0 ps
+        (27.4 ps)                    (20.4 ps)
+FF      157.1 / 174.6 / 182.2 ps     148.7 / 161.3 / 168.4 ps     139.9 / 168.8 ps
+        (25.1 ps)                    (19.8 ps)
+======  ===========================  ===========================  ===============
+
+The limits are 350 ps of insertion delay and 80 ps of skew at every corner.
+The SRAM clock pins, about 15 ps early, widen the layout tool's spread. The
+port registers lie within 12.5 ps of the mean arrival (sign-off's port
+skew, at most 50 ps).
+
+8.2 Port slack
+--------------
+
+The worst slack of each port group is given in the following table, in ps,
+from ``make port-slack`` (the layout tool's timer on the final database and
+its SPEF, one corner a session, committed constraints). The input groups
+are timed on their paths into the block and the output groups on their
+paths out of it. In the functional mode the scan ports are cut.
+
+================  ===============  ===============  =================  =================
+Port group        func SS          func FF          shift SS           shift FF
+                  setup / hold     setup / hold     setup / hold       setup / hold
+================  ===============  ===============  =================  =================
+``desc_valid``,   110.9 / 43.7     325.7 / 12.4     2,512.0 / 44.7     2,727.3 / 14.0
+``desc_data``
+``desc_ready``    201.4 / 240.8    385.2 / 113.8    2,585.1 / 259.7    2,777.2 / 121.9
+``hdr_ready``     113.2 / 51.1     274.2 / 23.1     2,614.2 / 47.0     2,775.8 / 22.4
+``hdr_valid``,    136.3 / 115.2    315.6 / 55.3     2,636.3 / 115.2    2,815.6 / 55.3
+``hdr_kind``,
+``hdr_bytes``,
+``hdr_data``
+``scan_in``       cut              cut              2,730.4 / 37.6     2,858.4 / 15.4
+``scan_out``      cut              cut              2,539.1 / 173.4    2,774.1 / 84.6
+================  ===============  ===============  =================  =================
+
+Sign-off's worst port paths on the same layout lie within 9 ps of these:
+at SS in the functional mode ``hdr_ready`` to a holding-queue clock gate
+has +115.0 ps and ``desc_data[124]`` to an ingress register +119.5 ps (the
+record of run route-3, section 5).
+
+8.3 Bump openings
+-----------------
+
+The released floorplan has 4 columns by 6 rows of pad contact openings, 12
+for each net, 16 um square, each holding 24 own-net M7 straps. Their boxes
+in die coordinates are given in the following table, as
+``build/pnr/catamaran_enc.bump_openings.txt`` lists them; the Catamaran-ENC
+specification, section 11.2, gives the same.
+
+======================  =========================================  ============
+Column x                Row y, k = 0 to 5                          Net at k = 0
+======================  =========================================  ============
+9.488 to 25.488 um      10.192 + 40 k to 26.192 + 40 k um          VDD
+49.488 to 65.488 um     same                                       VSS
+89.488 to 105.488 um    same                                       VDD
+129.488 to 145.488 um   same                                       VSS
+======================  =========================================  ============
+
+The net alternates along each column and each row.
+
+8.4 IR drop and power
+---------------------
+
+The figures are sign-off's (run signoff-4), and are estimates.
+
+=======================  =======================================================
+Figure                   Value
+=======================  =======================================================
+Static IR drop, VDD      8.53 mV, 1.22% of the supply, fed at the 288 points of
+                         the openings' straps
+Static IR drop, VSS      8.96 mV, 1.28%
+Power                    78.95 mW on the bench run ``workload`` at TT, 1 GHz;
+                         SRAMs 62.13 mW, internal 33.39 mW, switching 8.39 mW,
+                         leakage 1.17 mW, clock 2.53 mW
+=======================  =======================================================
+
+The drop is that of the block alone; the bumps and the package come on top
+(section 5).
+
+8.5 Pin order files
+-------------------
+
+The pin order is handed over as ``pins/resolver.pins`` (west edge) and
+``pins/deparser.pins`` (east edge), in the format and order of section 2.
+The floorplan reads them, and the floorplan check holds the placed pins to
+them (run signoff-4, own checks).

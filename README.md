@@ -21,12 +21,13 @@ The picture is drawn by `flow/image_readme.py` from the routed DEF of run
 route-3. The full routed picture with the M5 to M7 grid is
 `runs/images/catamaran_enc_routed.png`.
 
-**Status: signed off under the updated limits; release 1.0 pending its
-release run.** `make signoff`, run from a clean checkout of commit 0585dd9,
-rebuilt the block to GDS and gave SIGNOFF PASS, and every own check passed
-(run signoff-4 in `runs/`, which wrote `runs/signoff.csv`). The RTL is frozen
-at commit 24ba1f6 (the specification, section 13). `signoff/pending` is
-empty.
+**Status: release 1.0.** This commit is the release of version 1.0, tagged
+`v1.0`. Its layout is that of run route-3: `make signoff`, run from a clean
+checkout of commit 0585dd9, rebuilt the block to GDS and gave SIGNOFF PASS,
+and every own check passed (run signoff-4 in `runs/`, which wrote
+`runs/signoff.csv`). The whole sign-off of the release commit itself and the
+release bars are recorded in run release-1.0. The RTL is frozen at commit
+24ba1f6 (the specification, section 13). `signoff/pending` is empty.
 
 ## Targets and results
 

@@ -197,3 +197,22 @@ test-view-sdc-check: $(VIEW_SDCS) $(VIEW_FINAL) $(PNR_BUILD)/final.v
 	$(call check_refusal,$$dir/check.log,$$status,view_sdc_missing,cannot read); \
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
+
+# ----------------------------------------------------------------------------
+# Mutant at the ports
+# ----------------------------------------------------------------------------
+
+# The mutant that sign-off's release run leaves as a survivor: the fixup
+# stage's clock-gate enable with its valid term stuck at 1. The probe traces
+# every output port at every clock edge of every bench run, with and without
+# it, and must find the traces equal. It must also find them unequal for a
+# mutant that the bench catches (the fixup valid bit stuck at 1), or it
+# could not tell the two apart.
+.PHONY: mutant-ports
+mutant-ports:
+	@python3 checks/mutant_ports.py rtl/enc_fixup.sv \
+	    'assign fixup_load = adv & merge_valid;' 'assign fixup_load = adv;'
+	@python3 checks/mutant_ports.py rtl/enc_fixup.sv \
+	    'fixup_valid <= merge_valid;' "fixup_valid <= 1'b1;"; status=$$?; \
+	if [ $$status = 1 ]; then echo "pass: the probe sees a caught mutant at the ports"; \
+	else echo "FAIL: the probe gave exit $$status on a caught mutant, not 1"; exit 1; fi

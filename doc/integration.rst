@@ -423,7 +423,8 @@ The net alternates along each column and each row.
 8.4 IR drop and power
 ---------------------
 
-The figures are sign-off's (run signoff-4), and are estimates.
+The figures are sign-off's, equal in runs signoff-4 and release-1.0, and
+are estimates.
 
 =======================  =======================================================
 Figure                   Value

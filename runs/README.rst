@@ -16,20 +16,21 @@ table, with a record of its own beside this file. Timing is at the SS corner
 tree the clock is ideal, and hold is not yet judged. Area is the standard-cell
 area without the SRAMs.
 
-==========  ===================  ========  ========  ========  ========  =====  ==========
-Run         Stage reached        WNS (ps)  TNS (ps)  Hold      Overflow  DRC    Area (um2)
-==========  ===================  ========  ========  ========  ========  =====  ==========
-syn-1       synthesis            -77       -4,487    n/a       n/a       n/a    3,211
-place-1     detailed placement   +90       0         n/a       n/a       n/a    3,510
-place-2     detailed placement   +134      0         n/a       n/a       n/a    3,515
-route-1     GDS (first layout)   +117      0         +13       0         0      4,464
-signoff-1   whole sign-off       +119      0         +1        0         0      4,464
-route-2     GDS                  +76       0         +20       0         0      4,414
-signoff-2   whole sign-off       +78       0         +19       0         0      4,679
-signoff-3   SIGNOFF PASS         +78       0         +19       0         0      4,679
-route-3     GDS                  +114      0         +9        0         0      4,345
-signoff-4   SIGNOFF PASS         +115      0         +8        0         0      4,345
-==========  ===================  ========  ========  ========  ========  =====  ==========
+===========  ===================  ========  ========  ========  ========  =====  ==========
+Run          Stage reached        WNS (ps)  TNS (ps)  Hold      Overflow  DRC    Area (um2)
+===========  ===================  ========  ========  ========  ========  =====  ==========
+syn-1        synthesis            -77       -4,487    n/a       n/a       n/a    3,211
+place-1      detailed placement   +90       0         n/a       n/a       n/a    3,510
+place-2      detailed placement   +134      0         n/a       n/a       n/a    3,515
+route-1      GDS (first layout)   +117      0         +13       0         0      4,464
+signoff-1    whole sign-off       +119      0         +1        0         0      4,464
+route-2      GDS                  +76       0         +20       0         0      4,414
+signoff-2    whole sign-off       +78       0         +19       0         0      4,679
+signoff-3    SIGNOFF PASS         +78       0         +19       0         0      4,679
+route-3      GDS                  +114      0         +9        0         0      4,345
+signoff-4    SIGNOFF PASS         +115      0         +8        0         0      4,345
+release-1.0  SIGNOFF PASS         +115      0         +8        0         0      4,345
+===========  ===================  ========  ========  ========  ========  =====  ==========
 
 The synthesis figures of syn-1 are the timer's report with ideal clocks and
 fan-out wires, before any buffering. From route-1 on, hold is the worst
@@ -38,5 +39,7 @@ the router's markers. The area of the layout runs is the flow's count of
 standard cells; the sign-off rows give the sign-off's count, which leaves
 out taps and fill. Route-3 gives the flow's figures on the extracted layout
 and sign-off's cell area, since its layout is the one that signoff-4 rebuilt
-and judged. The slack of signoff-1 is not a sign-off figure,
-because the flip-flops' pins had no parasitics in that run.
+and judged. Release-1.0 is the release run of version 1.0, whole and
+against the release bars, on the same layout. The slack of signoff-1 is
+not a sign-off figure, because the flip-flops' pins had no parasitics in
+that run.

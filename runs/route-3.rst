@@ -3,9 +3,9 @@
 .. Hold census and the derived hold margin
 .. ==========================================================================
 
-======================================
+=======================================
 route-3: hold census and derived margin
-======================================
+=======================================
 
 Layout runs route-2 and signoff-3 repaired hold at the FF corner to a
 margin of 25 ps, which no run supported. Run route-3 is the same RTL and

@@ -67,7 +67,7 @@ Setup slack, SS / TT / FF (func)   +115.0 / +218.2 / +274.9 ps
 Hold slack, SS / TT / FF (func)    +33.7 / +20.0 / +8.0 ps
 Setup slack, SS (shift)            +2,520.6 ps
 Hold slack, FF (shift)             +8.0 ps
-Clock arrival (mean), SS / TT / FF 263.9 / 198.0 / 161.3 ps
+Clock arrival (mean), SS/TT/FF     263.9 / 198.0 / 161.3 ps
 Clock skew                         25.5 ps
 Clock-pin slew (TT)                34.0 ps
 Port-register skew                 12.5 ps (func), 12.6 ps (shift)

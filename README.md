@@ -21,38 +21,41 @@ The picture is drawn by `flow/image_readme.py` from the routed DEF of run
 route-3. The full routed picture with the M5 to M7 grid is
 `runs/images/catamaran_enc_routed.png`.
 
-**Status: release 1.0.** This commit is the release of version 1.0, tagged
-`v1.0`. Its layout is that of run route-3: `make signoff`, run from a clean
-checkout of commit 0585dd9, rebuilt the block to GDS and gave SIGNOFF PASS,
-and every own check passed (run signoff-4 in `runs/`, which wrote
-`runs/signoff.csv`). The whole sign-off of the release commit itself and the
-release bars are recorded in run release-1.0. The RTL is frozen at commit
-24ba1f6 (the specification, section 13). `signoff/pending` is empty.
+**Status: release 1.0 is signed off at commit 975b48a (tag `v1.0`).**
+`make signoff`, run from a clean checkout of that commit, rebuilt the block
+to GDS and gave SIGNOFF PASS (30 passed, its record matching
+`runs/signoff.csv`), every own check passed, and
+`signoff run signoff/catamaran_enc.toml --release` then gave SIGNOFF PASS on
+the same build (run release-1.0 in `runs/`). Its layout is byte for byte
+that of run route-3, first signed off in run signoff-4 from commit 0585dd9,
+which wrote `runs/signoff.csv`. The RTL is frozen at commit 24ba1f6 (the
+specification, section 13). `signoff/pending` is empty.
 
 ## Targets and results
 
 Each target of the specification is given against its measured figure and the
 run that gave it (records in `runs/`). Every figure comes from the layout of
-route-3, which signoff-4 rebuilt from commit 0585dd9.
+route-3, which release-1.0 rebuilt from commit 975b48a and signoff-4 from
+commit 0585dd9, with the same sign-off figures.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock at SS (0.63 V, 100 C) | 1.0 GHz, setup slack >= 0 | +115.0 ps (`func`) | signoff-4 |
-| Hold at FF | slack >= 0 | +8.0 ps in `func` and `shift` | signoff-4 |
-| Uncertainty, setup / hold | 30 ps / 8 ps, 5% OCV | in the constraints, judged by sign-off | signoff-4 |
-| Descriptor input / header output delay | 400 ps / 500 ps | in the constraints; worst port-group slack at SS +110.9 ps (`desc_inputs`), at FF hold +12.4 ps | signoff-4, `make port-slack` |
-| Clock insertion delay / skew | <= 350 ps / <= 80 ps | latest 300.7 ps, spread 33.1 ps at SS; 182.2 ps, 25.1 ps at FF (flow, 5% OCV, every flip-flop and SRAM clock pin); sign-off skew 25.5 ps | route-3, signoff-4 |
-| Throughput | 1 header per cycle | 1.000 | signoff-4, bench `+test=workload` |
-| Latency without backpressure | <= 10 cycles | 7 | signoff-4, bench `+test=workload` |
-| Modes | functional and scan shift, full scan, clock gating | 16 chains of 371 flip-flops, 15 clock gates; shift setup +2,520.6 ps, hold +8.0 ps | signoff-4 |
-| SLVT share | <= 35% of cells | 0.27% | signoff-4, own checks |
-| Outline | 1:1.5, 46% at the start; die area at most 36,600 um2 (goal) | 155.952 x 234.360 um (1:1.503), 36,548.9 um2; 45.9% at the floorplan, 48.9% routed | place-2, signoff-4 |
-| Pin sides | descriptors and clock west, header bus east | floorplan check passes | signoff-4, own checks |
-| Routing layers | signals M2 to M7, nothing on V7, M8, V8, M9 | M2 to M7; no shape on V7, M8, V8, M9 | signoff-4 |
-| Grid tracks on M6 / M7 | <= 25% each | 21.4% / 22.8% | signoff-4, own checks |
-| Static IR drop | <= 3% per rail, 4 mW per SRAM | VDD 1.22%, VSS 1.28% (8.96 mV), estimate | signoff-4 |
-| Power | estimate | 78.95 mW on the workload at TT, of which SRAMs 62.13 mW | signoff-4 |
-| Size | about 50,000 instances; limit 47,000 cells | 23,401 synthesized, 27,989 placed (planned size corrected) | syn-1, signoff-4 |
+| Core clock at SS (0.63 V, 100 C) | 1.0 GHz, setup slack >= 0 | +115.0 ps (`func`) | release-1.0 |
+| Hold at FF | slack >= 0 | +8.0 ps in `func` and `shift` | release-1.0 |
+| Uncertainty, setup / hold | 30 ps / 8 ps, 5% OCV | in the constraints, judged by sign-off | release-1.0 |
+| Descriptor input / header output delay | 400 ps / 500 ps | in the constraints; worst port-group slack at SS +110.9 ps (`desc_inputs`), at FF hold +12.4 ps | release-1.0, `make port-slack` |
+| Clock insertion delay / skew | <= 350 ps / <= 80 ps | latest 300.7 ps, spread 33.1 ps at SS; 182.2 ps, 25.1 ps at FF (flow, 5% OCV, every flip-flop and SRAM clock pin); sign-off skew 25.5 ps | route-3, release-1.0 |
+| Throughput | 1 header per cycle | 1.000 | release-1.0, bench `+test=workload` |
+| Latency without backpressure | <= 10 cycles | 7 | release-1.0, bench `+test=workload` |
+| Modes | functional and scan shift, full scan, clock gating | 16 chains of 371 flip-flops, 15 clock gates; shift setup +2,520.6 ps, hold +8.0 ps | release-1.0 |
+| SLVT share | <= 35% of cells | 0.27% | release-1.0, own checks |
+| Outline | 1:1.5, 46% at the start; die area at most 36,600 um2 (goal) | 155.952 x 234.360 um (1:1.503), 36,548.9 um2; 45.9% at the floorplan, 48.9% routed | place-2, release-1.0 |
+| Pin sides | descriptors and clock west, header bus east | floorplan check passes | release-1.0, own checks |
+| Routing layers | signals M2 to M7, nothing on V7, M8, V8, M9 | M2 to M7; no shape on V7, M8, V8, M9 | release-1.0 |
+| Grid tracks on M6 / M7 | <= 25% each | 21.4% / 22.8% | release-1.0, own checks |
+| Static IR drop | <= 3% per rail, 4 mW per SRAM | VDD 1.22%, VSS 1.28% (8.96 mV), estimate | release-1.0 |
+| Power | estimate | 78.95 mW on the workload at TT, of which SRAMs 62.13 mW | release-1.0 |
+| Size | about 50,000 instances; limit 47,000 cells | 23,401 synthesized, 27,989 placed (planned size corrected) | syn-1, release-1.0 |
 | Hold cells | derived margin (the specification, section 6.4) | 1,464, against 5,305 at the old 25 ps margin | route-3 |
 
 The requirements estimate about 50,000 instances. The design synthesizes to
@@ -65,8 +68,8 @@ typical-only view and are estimates.
 
 ## Closed and open
 
-Closed: every check of the sign-off command in signoff-4 (29 passed, 5 with
-nothing to judge), the project's own checks (floorplan, pins, bumps, scan
+Closed: every check of the sign-off command in release-1.0, whole and
+against the release bars (30 passed, 4 with nothing to judge), the project's own checks (floorplan, pins, bumps, scan
 shift through every chain, four-state reset, clock, SLVT, tracks, GDS
 layers), the hand-off views with their SDC comparison (every port path
 within 1 ps at SS and FF in both modes), and the seven review faults, each
@@ -96,6 +99,11 @@ Open or left out, each with its reason in the run records:
   in flat timing than alone; the block's +8.0 ps would cover that, but no
   run here shows it.
 - The hold census runs in the layout tool's timer, not in sign-off's.
+- One drawn mutant survives in the release run (29 of 30 caught, the bar
+  is 85%): the fixup stage's clock-gate enable with its valid term stuck at
+  1. It changes no output port in any cycle of the 12 bench runs
+  (`make mutant-ports`), and the bench may not reach inside the block, so
+  no bench run can catch it; it changes only the clock gate's activity.
 
 ## Use
 
@@ -109,7 +117,8 @@ placement and scan chains), `make gds` (clock tree, routing, ECO, fill and
 GDS), `make views` (hand-off views), `make check-view-sdc` (hand-off SDCs
 against the committed constraints), `make hold-census` (hold cells and
 slack by endpoint class), `make port-slack` (worst slack of each port group
-and the clock arrival at each corner), `make image` (pictures),
+and the clock arrival at each corner), `make image` (pictures), `make mutant-ports` (the surviving mutant at the
+ports),
 `make equivalence`, the own checks
 `make check-floorplan check-scan check-reset-x check-targets`, and
 `make signoff`, which rebuilds everything and runs the whole sign-off and

@@ -315,7 +315,7 @@ view_session = $(patsubst ss,slow,$(patsubst tt,typical,$(patsubst ff,fast,$(1))
 
 RUN_VIEW = PNR_VIEW_DIR=$(VIEW_DIR) $(1) $(PNR) $(2) > $(3) 2>&1 || { tail -n 30 $(3); exit 1; }
 
-# The committed SDCs source the sign-off helper, which picks the reference
+# The committed SDCs source the sign-off installation's SDC procedures, which pick the reference
 # pin of the port budgets, so a change there rewrites them. The stem is
 # the mode and the view corner.
 $(VIEW_DIR)/catamaran_enc.%.sdc: flow/view_sdc.tcl /opt/signoff/sdc.tcl $(VIEW_FINAL) \

@@ -22,6 +22,10 @@ same descriptor stream and are answered in order on the output stream.
 Everything below is seen at the ports. Internal timing is given in the
 Catamaran-ENC specification.
 
+This specification covers releases 1.0 and 1.1, which have the same ports,
+timing and formats. Release 1.1 adds one field, the outer IPv6 flow label
+of section 6.2, and differs from release 1.0 in nothing else.
+
 2. Ports
 ========
 
@@ -261,10 +265,13 @@ meet:
 
 1. Bytes 0 to 5: the destination MAC of the next-hop entry.
 2. The per-hop field at *P*, as the encapsulation type says (section 4.2).
-3. The length, checksum and UDP source-port fields of section 6.2.
+3. The length, checksum, UDP source-port and flow-label fields of section
+   6.2. They never meet one another, since their offsets from *L* differ.
 
 A field byte whose offset is 74 or more is not written. A field byte at an
-offset from *H* to 73 is written but not sent.
+offset from *H* to 73 is written but not sent. The flow label writes only
+bits [3:0] of byte *L*\+1, so bits [7:4] of that byte keep the value that
+steps 1 and 2 left in them.
 
 6.2 Length, checksum and source port
 ------------------------------------
@@ -287,10 +294,26 @@ Type  Field                Offset  Value
 1, 3  IPv6 payload length  4       *IP length*
 1     UDP source port      40      {2'b11, flow hash [29:16] ^ flow hash [13:0]}
 1     UDP length           44      *IP length*
+1, 3  IPv6 flow label      1 to 3  *label* (release 1.1 only): byte *L*\+1
+                                   bits [3:0] = *label* [19:16], byte *L*\+2 =
+                                   *label* [15:8], byte *L*\+3 = *label* [7:0]
 ====  ===================  ======  =============================================
 
 fold(*x*) adds the bits above bit 15 back into the lower 16 bits until none
 remain (ones' complement addition), and ~ inverts all 16 bits.
+
+The flow label is taken from the flow hash, so that equal-cost multipath in
+the network spreads the flows of one tunnel ("Using the IPv6 Flow Label for
+Equal Cost Multipath Routing and Link Aggregation in Tunnels", RFC 6438):
+
+    *label* = flow hash [31:12] ^ {8'h00, flow hash [11:0]}, or 20'h00001
+    where that is 0
+
+The value 0 marks an unlabeled packet ("IPv6 Flow Label Specification",
+RFC 6437), so it is never sent. Release 1.0 writes no flow label, and the
+three bytes are sent as the template holds them after steps 1 and 2 of
+section 6.1. Both releases leave byte *L* and bits [7:4] of byte *L*\+1
+(the traffic class) to the template.
 
 6.3 NSH
 -------

@@ -876,3 +876,93 @@ the whole sign-off run signoff-2 on the routed layout called for no further
 change. From then on a change of the RTL needs a reason from a report, a
 review or a failing test, and the testbench's coverage is judged on every
 landing.
+
+14. Release 1.1
+===============
+
+14.1 Change
+-----------
+
+Release 1.1 writes the outer IPv6 flow label from the descriptor's flow hash
+for encapsulation types 1 and 3, as the Catamaran-ENC interface
+specification gives in its section 6.2. Everything else behaves as in
+release 1.0. The change is made as a functional ECO on the routed database
+of release 1.0, whose RTL, scripts and layout stay as they are and keep
+building. The RTL and testbench changes are patches for ``patch -p1`` in
+``eco/``, and make applies them to a copy under ``build/eco/src``, from
+which the ECO alone is built.
+
+14.2 RTL
+--------
+
+Release 1.0 carries only the 14-bit source-port fold past edge 2, so the
+label needs registers of its own behind it. It is computed in stage 1 and
+carried to the fixup stage, which already writes every field at an offset
+from *L*. The registers of the change are given in the following table.
+
+==========================================  =====  ====================  ==============================
+Register                                    Bits   Clock                 Change
+==========================================  =====  ====================  ==============================
+``u_template.stage2_flow_label``            20     stage 2 gate          new, label with the zero rule
+``u_template.stage3_flow_label``            20     stage 3 gate          new
+``u_merge.merge_flow_label``                20     merge gate            new
+``u_template.stage3_l3_high[9]``            1      template gate         new, *L* from 72 to 79
+``u_merge.merge_l3_high[9]``                1      merge gate            new
+``u_fixup.fixup_header``                    592    fixup gate            next state gains the label
+==========================================  =====  ====================  ==============================
+
+The label is written when ``merge_fix_ipv6`` is set, which is a header of
+type 1 or 3 that passes every check. In release 1.0 no field of an *L*
+above 71 reached lane 73. The label's byte *L*\+1 does for *L* = 72, so the
+one-hot eighths of *L* gain a tenth bit. Every new flip-flop is a scan
+flip-flop on the gated clock of its stage, with no reset, like the
+registers beside it.
+
+The label reaches each lane of the fixup stage as one more term of the
+byte select that already places the lengths, checksum and source port. On
+the routed layout of release 1.0 (run route-3) the worst path into the
+fixup register has 167.8 ps of setup slack at SS in the layout tool's timer,
+from ``merge_l3_high`` through the position decode and the byte select.
+
+14.3 ECO steps
+--------------
+
+The ECO runs as scripted stages on the routed database of release 1.0, and
+each stage saves a database from which the next one starts:
+
+1. The patched copy is synthesized with the script and settings of release
+   1.0.
+2. The registers whose next state differs are found by comparing the fan-in
+   cone of every register in the two synthesized netlists, with the cells
+   as leaves named by their registers, ports and SRAM pins. A register whose
+   cone is the same in both keeps its routed logic.
+3. The cones of the changed and new registers are copied from the new
+   netlist into the routed database, the new flip-flops become scan
+   flip-flops, and the cells that no longer drive anything are removed.
+4. The new cells are placed with every other cell locked, and the new
+   flip-flops join the nearest link of a scan chain and the nearest leaf of
+   their stage's clock tree.
+5. Setup and hold are repaired on the new cells and nets alone, to the
+   margins of section 6.4, on global-route parasitics.
+6. The changed nets are routed incrementally, and the layout is extracted,
+   filled and streamed as in release 1.0. A last repair round on the
+   extracted parasitics runs where an endpoint misses its margin.
+
+14.4 Sign-off of the ECO
+------------------------
+
+The ECO has its own sign-off configuration with the same limits. Its frozen
+start is the routed layout of release 1.0, and ports, pins, pin order,
+outline, clock tree and placement must be unchanged, except for the new
+flip-flops and the removed and resized cells, which are listed by name.
+Equivalence is proved against the patched copy's netlist, and the RTL check
+against the patched RTL.
+
+14.5 Verification
+-----------------
+
+The patched testbench adds a run that checks the label for types 1 and 3
+over random flow hashes, a hash whose label folds to 0, a VLAN-tagged
+template (*L* = 18) and a template whose own label is not 0, and that checks
+types 0, 2 and 4 and read-backs unchanged. The other runs check the label
+wherever their traffic carries types 1 and 3.

@@ -136,3 +136,67 @@ clock, so the ``scan_clk`` cycles of the exit order no longer reach it and
 the stages run with their shifted contents after ``test_mode`` falls. The
 blocking of the SRAM enables during reset is not put back for S1, for the
 reason given at S3.
+
+3. Findings on the release 1.1 plan
+===================================
+
+The plan of release 1.1 (the Catamaran-ENC specification, section 14) was
+reviewed before its RTL change against the requirements and the interface
+specification alone, by working the label, its offsets, the fields that it
+meets, the fixup stage's timing, the new registers and the ECO's frozen
+check through concrete cases. The label arithmetic, the zero rule, the
+VLAN-tagged template, discard beats and read-backs held. The findings and
+their disposition are given in the following table.
+
+====  ================================================  ========  ==========================================  ==========================================
+ID    Failing case                                      Severity  Fix                                         Covered by
+====  ================================================  ========  ==========================================  ==========================================
+E1    A byte-wide select at *L*\+1 loses the traffic    serious   Byte *L*\+1 takes only the label's top      ``test=flow_label``,
+      class. With *L* = 14, template bytes 14 and 15              four bits and keeps its bits [7:4]. The     ``fault_E1_label_byte_select.patch``
+      6B 8F and label 0x1253D, byte 15 must be 0x81,              plan (section 14.2) says so, and the
+      and a whole-byte write gives 0x01.                          interface specification, section 6.1.
+E2    Copying the cones of 580 fixup-register bits      serious   The label is placed last in the RTL, over   ECO sign-off ``equiv`` and ``slack``,
+      from a new synthesis replaces the whole fixup               bytes that keep their own nets (a keep      ``eco_swap_label_pins.py``
+      select, so the routed logic and its timing of               attribute), so only the select is copied.
+      release 1.0 are lost, and a structural compare              Registers are compared by function over
+      flags registers whose function did not change.              random patterns, and a cone stops at any
+                                                                  net that the routed database carries with
+                                                                  the same function. Equivalence proves the
+                                                                  result.
+E3    The frozen check as planned allows only new       serious   The final ECO stage lists every released    ECO sign-off ``frozen``,
+      flip-flops and removed or resized cells, but the            cell that is gone or changed and every new  ``eco_move_released_cell.py``
+      ECO also adds logic, buffers and fill, adds                 flip-flop by its own comparison with
+      sinks to clock leaves and rewires scan links.               release 1.0, and those alone are excepted.
+                                                                  Added cells move nothing, clock buffers
+                                                                  and gates are not touched, and repair is
+                                                                  held to new cells and changed nets.
+E4    No planned test reaches *L* = 72, the only use    serious   The label run covers *L* = 70, 71, 72 and   ``test=flow_label``,
+      of the new tenth eighth of *L*, nor *L* = 73 or             73 with *H* = 74, *L* = 200, *H* = 20 with  ``fault_E4_label_at_72.patch``
+      200, a header that ends inside the label, or                *L* = 18, *L* = 2 against the MAC, and
+      the label meeting the MAC or the per-hop field.             type 3 with *P* = *L*\+2.
+E5    The plan puts ``stage3_flow_label`` on the stage  minor     Each new flip-flop takes the gate of the    ``test=flow_label``, ``test=stalls``
+      3 gate and ``stage3_l3_high[9]`` on the template            registers beside it: the tenth eighth
+      gate without saying why.                                    goes with the other nine on the template
+                                                                  gate, and the label with the source port
+                                                                  on the stage 3 gate. Both load for every
+                                                                  header.
+E6    Adding sinks to the nearest clock leaf can grow   minor     A new flip-flop joins the nearest leaf of   ECO sign-off ``clocks``, ``electrical``
+      one leaf past its load, and the clock figures               its gate with fewer than 64 sinks, the
+      are not measured again.                                     largest leaf of release 1.0, and the
+                                                                  insertion delay and skew are reported
+                                                                  again.
+E7    The new scan links need hold in shift, and the    minor     Shift paths are repaired at the core        scan shift check on the ECO netlist,
+      chain lengths and chain view change.                        clock, as in release 1.0, and the chain     scan-chain view
+                                                                  view is written from the ECO netlist.
+E8    Equivalence against the patched netlist alone     minor     None needed: the plan already runs the      ECO sign-off ``rtl``
+      would not catch a fault of its synthesis.                   RTL check against the patched RTL.
+E9    "Offset" meant both a byte position and a         minor     The interface specification, section 6.1,   ``test=flow_label``
+      distance from *L*, and two sentences gave the               counts positions from byte 0, and section
+      traffic-class bits different rules.                         6.2 gives byte *L* and bits [7:4] of byte
+                                                                  *L*\+1 one rule.
+====  ================================================  ========  ==========================================  ==========================================
+
+The two layout faults are build steps that damage the ECO's final DEF:
+one exchanges the inputs of two fixup-register bits, and the other moves
+one released register by a site. Sign-off applies each to a copy, and the
+named check must fail on it.

@@ -268,10 +268,11 @@ meet:
 3. The length, checksum, UDP source-port and flow-label fields of section
    6.2. They never meet one another, since their offsets from *L* differ.
 
-A field byte whose offset is 74 or more is not written. A field byte at an
-offset from *H* to 73 is written but not sent. The flow label writes only
-bits [3:0] of byte *L*\+1, so bits [7:4] of that byte keep the value that
-steps 1 and 2 left in them.
+Offsets here are header byte positions, counted from byte 0 (a field at
+offset 2 from *L* lies at byte *L*\+2). A field byte at a position of 74 or
+more is not written, and one at a position from *H* to 73 is not sent. The
+flow label writes only bits [3:0] of byte *L*\+1, so bits [7:4] of that
+byte keep the value that steps 1 and 2 left in them.
 
 6.2 Length, checksum and source port
 ------------------------------------
@@ -311,9 +312,9 @@ Equal Cost Multipath Routing and Link Aggregation in Tunnels", RFC 6438):
 
 The value 0 marks an unlabeled packet ("IPv6 Flow Label Specification",
 RFC 6437), so it is never sent. Release 1.0 writes no flow label, and the
-three bytes are sent as the template holds them after steps 1 and 2 of
-section 6.1. Both releases leave byte *L* and bits [7:4] of byte *L*\+1
-(the traffic class) to the template.
+three bytes are sent as steps 1 and 2 of section 6.1 leave them. Both
+releases send byte *L* and bits [7:4] of byte *L*\+1 (version and traffic
+class) as steps 1 and 2 leave them.
 
 6.3 NSH
 -------

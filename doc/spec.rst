@@ -912,17 +912,25 @@ Register                                    Bits   Clock                 Change
 ==========================================  =====  ====================  ==============================
 
 The label is written when ``merge_fix_ipv6`` is set, which is a header of
-type 1 or 3 that passes every check. In release 1.0 no field of an *L*
-above 71 reached lane 73. The label's byte *L*\+1 does for *L* = 72, so the
-one-hot eighths of *L* gain a tenth bit. Every new flip-flop is a scan
-flip-flop on the gated clock of its stage, with no reset, like the
-registers beside it.
+type 1 or 3 that passes every check. It is placed last, over the bytes that
+the fixup stage of release 1.0 finishes, since it meets none of the fields
+written there. Byte *L*\+1 takes only the label's top four bits and keeps
+its own bits [7:4], and bytes *L*\+2 and *L*\+3 take the rest. The bytes
+before the label keep nets of their own through synthesis (a keep
+attribute), so that the routed logic of release 1.0 stays in front of the
+new select and only the select is added. In release 1.0 no field of an *L*
+above 71 reached byte 73. The label's byte *L*\+1 does for *L* = 72, so the
+one-hot eighths of *L* gain a tenth bit, which is registered with the other
+nine on the template gate and then on the merge gate. Every new flip-flop
+is a scan flip-flop on the gated clock of the registers beside it, with no
+reset, like them.
 
-The label reaches each lane of the fixup stage as one more term of the
-byte select that already places the lengths, checksum and source port. On
-the routed layout of release 1.0 (run route-3) the worst path into the
-fixup register has 167.8 ps of setup slack at SS in the layout tool's timer,
-from ``merge_l3_high`` through the position decode and the byte select.
+On the routed layout of release 1.0 (run route-3) the worst path into the
+fixup register has 167.8 ps of setup slack at SS in the layout tool's
+timer, from ``merge_l3_high`` through the position decode and the byte
+select. The label's select adds one cell and a wire to each byte of that
+path, and its own inputs come straight from the new merge registers and
+the position decode.
 
 14.3 ECO steps
 --------------
@@ -932,31 +940,41 @@ each stage saves a database from which the next one starts:
 
 1. The patched copy is synthesized with the script and settings of release
    1.0.
-2. The registers whose next state differs are found by comparing the fan-in
-   cone of every register in the two synthesized netlists, with the cells
-   as leaves named by their registers, ports and SRAM pins. A register whose
-   cone is the same in both keeps its routed logic.
+2. The registers whose next state differs are found by comparing the
+   function of every register input, clock-gate enable, SRAM input and
+   output port in the two synthesized netlists, over 4,096 random patterns
+   of the leaves (registers, SRAM outputs and ports, which keep their names).
 3. The cones of the changed and new registers are copied from the new
-   netlist into the routed database, the new flip-flops become scan
-   flip-flops, and the cells that no longer drive anything are removed.
-4. The new cells are placed with every other cell locked, and the new
-   flip-flops join the nearest link of a scan chain and the nearest leaf of
-   their stage's clock tree.
-5. Setup and hold are repaired on the new cells and nets alone, to the
-   margins of section 6.4, on global-route parasitics.
-6. The changed nets are routed incrementally, and the layout is extracted,
-   filled and streamed as in release 1.0. A last repair round on the
-   extracted parasitics runs where an endpoint misses its margin.
+   netlist into the routed database. A copied cone stops at a net whose
+   function the routed database already carries under a name of release
+   1.0. The new flip-flops become scan flip-flops, and cells that no longer
+   drive anything are removed.
+4. The new cells are placed with every other cell locked. Each new
+   flip-flop joins the nearest leaf of its gate's clock tree that has fewer
+   than 64 sinks (the largest leaf of release 1.0), the nearest scan-enable
+   net, and the scan chain in front of the nearest chain member.
+5. Setup and hold are repaired on the new cells and the changed nets alone,
+   to the margins of section 6.4, on placement parasitics, with the shift
+   paths timed at the core clock as in release 1.0.
+6. The changed nets are routed again around the released wires, and repair
+   rounds on the extracted parasitics follow until no endpoint misses its
+   margin. The layout is filled and streamed as in release 1.0.
+
+The random patterns are evidence, not proof. Sign-off proves the finished
+layout equal to the patched netlist and to the patched RTL.
 
 14.4 Sign-off of the ECO
 ------------------------
 
 The ECO has its own sign-off configuration with the same limits. Its frozen
-start is the routed layout of release 1.0, and ports, pins, pin order,
-outline, clock tree and placement must be unchanged, except for the new
-flip-flops and the removed and resized cells, which are listed by name.
-Equivalence is proved against the patched copy's netlist, and the RTL check
-against the patched RTL.
+start is the routed layout of release 1.0. Ports, pins, pin order, outline,
+clock tree and placement must be unchanged, except for the cells that the
+last stage lists by name from its own comparison with release 1.0: the new
+flip-flops, which join the clock tree, removed and resized cells, and the
+fillers around the new cells. Every released cell keeps its place and
+master, and the clock buffers and gates are not touched. Equivalence is
+proved against the patched copy's netlist, and the RTL check against the
+patched RTL.
 
 14.5 Verification
 -----------------

@@ -20,11 +20,15 @@ TOOL_VERSIONS = $(GATESYN) --version; $(LAYPNR) -version; $(POPPY) --version; $(
 SYN_SCRIPT  := tools/synth.tcl
 SYN_VERSION  = $(shell $(GATESYN) --version)
 
-SYN_COMMAND = $(GATESYN) --run-record $(SYN_DIR)/run.json $(SYN_SCRIPT) \
-    -top $(TOP) -out $(SYN_DIR) -sdc $(SDC_FUNC) -threads $(TOOL_THREADS) \
-    -rtl "$(RTL_FILES)" -libs "$(LIBS_SS)" -macro_libs "$(MACRO_LIB)" \
+# $(call syn_command,DIR,RTL) synthesizes the RTL files into DIR with the
+# release's script and settings.
+syn_command = $(GATESYN) --run-record $(1)/run.json $(SYN_SCRIPT) \
+    -top $(TOP) -out $(1) -sdc $(SDC_FUNC) -threads $(TOOL_THREADS) \
+    -rtl "$(2)" -libs "$(LIBS_SS)" -macro_libs "$(MACRO_LIB)" \
     -lefs "$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEF)" -rc $(TECH_SET_RC) \
     -dont_use "$(CELL_DONT_USE)"
+
+SYN_COMMAND = $(call syn_command,$(SYN_DIR),$(RTL_FILES))
 
 # ----------------------------------------------------------------------------
 # Layout

@@ -976,7 +976,34 @@ master, and the clock buffers and gates are not touched. Equivalence is
 proved against the patched copy's netlist, and the RTL check against the
 patched RTL.
 
-14.5 Verification
+14.5 ECO targets
+----------------
+
+The ECO's own targets bound what it changes in the routed layout of release
+1.0. They are derived from the synthesis delta alone, before any ECO layout
+was run, as given in the following table. The delta compares the netlists
+of the released and the patched RTL, both synthesized with the release's
+script: 23,401 and 24,510 cells, with 642 changed endpoints (580 bits of
+``u_fixup.fixup_header`` and the 62 new flip-flops), 1,133 cells to copy and
+615 nets of the routed layout that the copied cones reuse. No released cell
+is left without a load, since the released byte nets of the fixup stage
+feed the new select.
+
+=================  ========  ===================================================================
+Figure             Bound     Derivation
+=================  ========  ===================================================================
+``cells_added``    1,450     1,133 copied cells and 62 flip-flops, plus 20% for repair buffers,
+                             hold cells and resizing, as release 1.0 grew from 23,401 synthesized
+                             cells to 27,989 placed instances (19.6%)
+``cells_removed``  0         No released cell loses its last load
+``cells_resized``  0         Repair is held to new cells and changed nets
+``cells_moved``    0         Every released cell is locked while the new ones are placed
+``nets_rerouted``  5,200     2,576 changed nets: 1,195 new outputs, 580 released byte nets, 615
+                             reused nets and at most 186 clock, scan-enable and scan nets of the
+                             62 flip-flops; twice that for the router's rework of neighbours
+=================  ========  ===================================================================
+
+14.6 Verification
 -----------------
 
 The patched testbench adds a run that checks the label for types 1 and 3

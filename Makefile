@@ -108,13 +108,14 @@ $(EQ_DIR)/equivalent.txt: $(EQ_DIR)/inputs.sha256
 # ----------------------------------------------------------------------------
 
 TB_TOP  := enc_tb
-TB_LIST := tb/bench.f
-TB_DIR  := build/tb
+TB_LIST ?= tb/bench.f
+TB_DIR  ?= build/tb
 TB_SIM  := $(TB_DIR)/verilator/$(TB_TOP)_sim
 
 # The runs and the clock period are those that sign-off takes from design.json.
-TB_RUNS   = python3 -c 'import json; print(*json.load(open("design.json"))["bench"]["plusargs"], sep="\n")'
-TB_PERIOD = $(shell python3 -c 'import json; print("%g" % json.load(open("design.json"))["clocks"][0]["period_ns"])')
+DESIGN_JSON ?= design.json
+TB_RUNS   = python3 -c 'import json; print(*json.load(open("$(DESIGN_JSON)"))["bench"]["plusargs"], sep="\n")'
+TB_PERIOD = $(shell python3 -c 'import json; print("%g" % json.load(open("$(DESIGN_JSON)"))["clocks"][0]["period_ns"])')
 TB_FILES  = $(shell grep -v '^[-+]' $(TB_LIST))
 
 VERILATOR       := verilator
@@ -171,3 +172,4 @@ clean-eq:
 	rm -rf $(EQ_DIR)
 
 include checks/checks.mk
+include flow/eco.mk

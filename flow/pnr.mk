@@ -217,8 +217,14 @@ FINAL_GDS := $(PNR_BUILD)/final.gds
 $(PNR_BUILD)/12_final.sum: $(PNR_BUILD)/11_eco.sum FORCE
 	$(call write_stamp,flow/final.tcl $(PNR_COMMON),Clock tree|Finish,$<)
 
+# PNR_FINISHED names a folder whose final layout another flow made, such
+# as the ECO, so that its views and checks are made from it as it stands.
+ifdef PNR_FINISHED
+$(FINAL_DEF) $(FINAL_GDS): ;
+else
 $(FINAL_DEF): $(PNR_BUILD)/12_final.sum $(PNR_BUILD)/11_eco.odb
 	$(call RUN_PNR,flow/final.tcl,12_final)
+endif
 
 $(PNR_BUILD)/final.v $(PNR_BUILD)/final.odb $(PNR_BUILD)/final.spef: $(FINAL_DEF) ;
 
@@ -236,8 +242,10 @@ $(PNR_BUILD)/13_gds.sum: $(PNR_BUILD)/12_final.sum FORCE
 	@{ sha256sum flow/gds.py $(TECH_LYT) $(TECH_LEF) $(CELL_GDS); echo '$(GDS_COMMAND)'; cat $<; } > $@.new
 	@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; echo "stamp: $(@F) changed"; fi
 
+ifndef PNR_FINISHED
 $(FINAL_GDS): $(PNR_BUILD)/13_gds.sum $(FINAL_DEF)
 	$(GDS_COMMAND) > $(PNR_BUILD)/13_gds.log 2>&1 || { tail -n 30 $(PNR_BUILD)/13_gds.log; exit 1; }
+endif
 
 $(PNR_BUILD)/catamaran_enc_routed.png: $(FINAL_DEF) flow/image.tcl flow/settings.tcl
 	$(call draw_layout,$(FINAL_DEF),routed)
@@ -401,8 +409,9 @@ include checks/targets.mk
 # Every stage is brought up to date through the GDS, ECO included. The
 # sign-off command then runs whole, and the project's own checks, the
 # hand-off views, the hold census, the port-slack report and the pictures
-# after it, whatever its verdict. The command keeps a recipe line of its
-# own, apart from $(MAKE), so that make -n never starts it.
+# after it, whatever its verdict. Release 1.1 follows in the same way. The
+# command keeps a recipe line of its own, apart from $(MAKE), so that make
+# -n never starts it.
 SIGNOFF_CONFIG := signoff/catamaran_enc.toml
 
 .PHONY: signoff
@@ -413,6 +422,8 @@ signoff: $(FINAL_GDS) $(FINAL_DEF) $(PNR_BUILD)/final.v
 	@signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS); echo $$? > $(PNR_BUILD)/signoff.status
 	@$(MAKE) --no-print-directory check-floorplan check-scan check-reset-x check-targets \
 	    check-view-sdc test-view-sdc-check views hold-census port-slack image; echo $$? >> $(PNR_BUILD)/signoff.status
+	@$(MAKE) --no-print-directory signoff-eco; echo $$? >> $(PNR_BUILD)/signoff.status
 	@command=$$(sed -n 1p $(PNR_BUILD)/signoff.status); checks=$$(sed -n 2p $(PNR_BUILD)/signoff.status); \
-	echo "signoff: command exit $$command, own checks exit $$checks"; \
-	test "$$command" = 0 && test "$$checks" = 0
+	eco=$$(sed -n 3p $(PNR_BUILD)/signoff.status); \
+	echo "signoff: command exit $$command, own checks exit $$checks, release 1.1 exit $$eco"; \
+	test "$$command" = 0 && test "$$checks" = 0 && test "$$eco" = 0

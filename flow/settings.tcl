@@ -272,6 +272,22 @@ set route_end_iteration    64
 set eco_rounds             3
 
 # ----------------------------------------------------------------------------
+# Functional ECO
+# ----------------------------------------------------------------------------
+
+# Cells and nets that the ECO copies in carry this prefix. A new flip-flop
+# joins the nearest leaf of its gate's tree that has fewer sinks than the
+# largest leaf of the released tree (64), and the nearest scan enable net.
+set functional_eco_prefix        eco_
+set functional_eco_leaf_sinks    64
+set functional_eco_place_rounds  30
+
+# The released wires stand as they are, so the global router holds back
+# less of each layer for the new nets. At the release's 0.20, edges among
+# the new cells overflowed by a track while their layers had free tracks.
+set functional_eco_route_adjustment 0.0
+
+# ----------------------------------------------------------------------------
 # Finish
 # ----------------------------------------------------------------------------
 

@@ -15,6 +15,7 @@ design.json. Exits 0 when every trace is the same, 1 when any differs, and
 
 import argparse
 import json
+import os
 import shutil
 import subprocess
 import sys
@@ -34,6 +35,12 @@ def prepare(root, folder, mutant):
     """Copy the sources to folder, apply the mutant if given, add the trace."""
     for name in ("rtl", "tb"):
         shutil.copytree(root / name, folder / name)
+    # A patched copy lists its files from the project's root, and the
+    # scratch copy from its own.
+    bench_list = folder / "tb" / "bench.f"
+    prefix = root.relative_to(Path.cwd()).as_posix() + "/" if root != Path.cwd() else ""
+    if prefix:
+        bench_list.write_text(bench_list.read_text().replace(prefix, ""))
     if mutant:
         path, old, new = mutant
         text = (folder / path).read_text()
@@ -64,11 +71,12 @@ def run(folder, plusargs, period):
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
-    parser.add_argument("file", help="RTL file, from the project's root")
+    parser.add_argument("file", help="RTL file, from the source folder")
     parser.add_argument("old", help="exact text to replace, found once")
     parser.add_argument("new", help="replacement text")
+    parser.add_argument("--source", default=".", help="folder with rtl/, tb/ and design.json")
     args = parser.parse_args()
-    root = Path.cwd()
+    root = Path(os.path.normpath(Path.cwd() / args.source))
     design = json.loads((root / "design.json").read_text())
     period = "%g" % design["clocks"][0]["period_ns"]
     with tempfile.TemporaryDirectory() as scratch:

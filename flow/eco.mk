@@ -187,7 +187,15 @@ eco-checks: $(ECO_PNR)/final.def $(ECO_PNR)/final.gds
 	@$(MAKE) --no-print-directory check-floorplan CHECK_DEF=$(ECO_PNR)/final.def
 	@$(ECO_FINISHED_MAKE) check-scan check-targets check-view-sdc test-view-sdc-check hold-census port-slack
 	@$(ECO_FINISHED_MAKE) check-reset-x NETLIST=$(ECO_PNR)/final.v
-	@$(MAKE) --no-print-directory check-eco-frozen check-eco-views test-eco-views-check
+	@$(MAKE) --no-print-directory check-eco-frozen check-eco-views test-eco-views-check eco-image eco-cone-paths
+
+# The ECO's picture marks every cell that the release did not have.
+$(ECO_PNR)/catamaran_enc_eco.png: $(ECO_PNR)/final.def flow/image_eco.py
+	$(KLAYOUT_PYTHON) flow/image_eco.py --def $< --start $(FINAL_DEF) --lefs $(README_IMAGE_LEFS) --out $@ \
+	    > $(basename $@).log 2>&1 || { tail -n 30 $(basename $@).log; exit 1; }
+
+.PHONY: eco-image
+eco-image: $(ECO_PNR)/catamaran_enc_eco.png
 
 # ----------------------------------------------------------------------------
 # Sign-off of release 1.1
@@ -203,3 +211,45 @@ signoff-eco: $(ECO_PNR)/final.gds $(ECO_PNR)/final.def $(ECO_PNR)/final.v $(ECO_
 	@command=$$(sed -n 1p $(ECO_PNR)/signoff.status); checks=$$(sed -n 2p $(ECO_PNR)/signoff.status); \
 	echo "signoff-eco: command exit $$command, own checks exit $$checks"; \
 	test "$$command" = 0 && test "$$checks" = 0
+
+# ----------------------------------------------------------------------------
+# Worst paths into the changed registers
+# ----------------------------------------------------------------------------
+
+ECO_CONE_REPORTS := $(foreach mode,func shift,$(foreach corner,slow fast,$(ECO_PNR)/reports/cone.$(mode).$(corner).rpt))
+
+$(ECO_PNR)/reports/cone.%.rpt: $(ECO_PNR)/final.def flow/eco_cone_paths.tcl
+	PNR_BUILD=$(ECO_PNR) PNR_CONE_MODE=$(basename $*) PNR_CONE_CORNER=$(subst .,,$(suffix $*)) PNR_CONE_REPORT=$@ \
+	    $(PNR) flow/eco_cone_paths.tcl > $(basename $@).log 2>&1 || { tail -n 30 $(basename $@).log; exit 1; }
+
+$(ECO_PNR)/reports/cone.rpt: $(ECO_CONE_REPORTS)
+	cat $^ > $@
+
+.PHONY: eco-cone-paths
+eco-cone-paths: $(ECO_PNR)/reports/cone.rpt
+
+# ----------------------------------------------------------------------------
+# Further DRC draws
+# ----------------------------------------------------------------------------
+
+# Sign-off checks a fifth of the die's windows, drawn by its seed. Each
+# seed here is another draw on the ECO's GDS, and the window report counts
+# the windows that the draws have covered together. The whole run's own
+# draw, ECO_DRC_BASE, counts too where it exists.
+ECO_DRC_SEEDS ?= 1 2 3 4 5 6
+ECO_DRC_DIR   := $(ECO_DIR)/drc
+ECO_DRC_BASE  ?= build/signoff/catamaran_enc_eco
+ECO_DRC_RUNS   = $(foreach seed,$(ECO_DRC_SEEDS),$(ECO_DRC_DIR)/seed_$(seed)/report.json)
+DIE_SIZE_UM   := 155.952 234.360
+
+$(ECO_DRC_DIR)/seed_%/report.json: $(ECO_PNR)/final.gds
+	@mkdir -p $(ECO_DRC_DIR)
+	signoff run $(ECO_SIGNOFF_CONFIG) --only drc --seed $* --out $(ECO_DRC_DIR)/seed_$* -j 4 \
+	    > $(ECO_DRC_DIR)/seed_$*.log 2>&1; status=$$?; tail -n 4 $(ECO_DRC_DIR)/seed_$*.log; exit $$status
+
+$(ECO_DRC_DIR)/windows.rpt: $(ECO_DRC_RUNS) flow/drc_windows.py
+	$(KLAYOUT_PYTHON) flow/drc_windows.py --die $(DIE_SIZE_UM) --report $@ \
+	    --runs $(wildcard $(ECO_DRC_BASE)) $(dir $(ECO_DRC_RUNS))
+
+.PHONY: eco-drc-draws
+eco-drc-draws: $(ECO_DRC_DIR)/windows.rpt

@@ -41,6 +41,22 @@ proc net_pins {} {
     return $pins
 }
 
+# The detailed router stops when its count of markers no longer falls, and
+# a further call goes on from its wires. Up to three calls are made before
+# the stage fails.
+proc route_in_detail {report} {
+    for {set call 1} {$call <= 3} {incr call} {
+        detailed_route -output_drc $report -droute_end_iter $::route_end_iteration \
+            -bottom_routing_layer $::bottom_layer -top_routing_layer $::top_layer -verbose 1
+        set markers [llength [regexp -all -inline -line {^violation type} [read_file $report]]]
+        puts "functional_eco_final: detailed route call $call left $markers markers"
+        if {$markers == 0} {
+            return
+        }
+    }
+    error "functional_eco_final: $markers DRC markers remain after three calls, see $report"
+}
+
 # A round repairs the new logic on the extracted wires, legalizes the new
 # cells, and routes again every net whose pins changed or moved.
 set violations [violation_count]
@@ -55,7 +71,7 @@ while {$violations > 0 && $round < $eco_rounds} {
 
     global_route -start_incremental
     repair_design -max_utilization $max_utilization
-    repair_timing -setup -setup_margin $setup_margin -max_utilization $max_utilization
+    repair_timing -setup -setup_margin $functional_eco_setup_margin -max_utilization $max_utilization
     repair_hold 1
     detailed_placement
     unlock_start_instances
@@ -73,12 +89,7 @@ while {$violations > 0 && $round < $eco_rounds} {
         }
     }
     global_route -end_incremental -congestion_report_file $report_dir/5_final.congestion.rpt
-    detailed_route -output_drc $report_dir/5_final.drc.rpt -droute_end_iter $route_end_iteration \
-        -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer -verbose 1
-    set markers [llength [regexp -all -inline -line {^violation type} [read_file $report_dir/5_final.drc.rpt]]]
-    if {$markers > 0} {
-        error "functional_eco_final: round $round left $markers DRC markers, see $report_dir/5_final.drc.rpt"
-    }
+    route_in_detail $report_dir/5_final.drc.rpt
     extract_stage_parasitics 5_final_round$round
     set violations [violation_count]
     puts "5_final: round $round rerouted $changed nets, $violations violations left"

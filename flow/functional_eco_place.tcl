@@ -181,6 +181,7 @@ foreach inst [[block] getInsts] {
     }
 }
 
+set joined [dict create]
 set clock_report [open $report_dir/2_place.new_registers.txt w]
 foreach entry [read_new_registers] {
     lassign $entry name gate_name
@@ -188,7 +189,8 @@ foreach entry [read_new_registers] {
 
     set best ""
     foreach net [gate_leaves $gate_name] {
-        if {[sink_count $net] >= $functional_eco_leaf_sinks} {
+        if {[sink_count $net] >= $functional_eco_leaf_sinks
+            || ([dict exists $joined [$net getName]] && [dict get $joined [$net getName]] >= $functional_eco_leaf_new)} {
             continue
         }
         set cost [distance $inst [net_driver $net]]
@@ -197,10 +199,11 @@ foreach entry [read_new_registers] {
         }
     }
     if {$best eq ""} {
-        error "functional_eco_place: no leaf of $gate_name below $functional_eco_leaf_sinks sinks for $name"
+        error "functional_eco_place: no leaf of $gate_name with room for $name"
     }
     set clock_net [lindex $best 1]
     join_net [$inst findITerm CLK] $clock_net
+    dict incr joined [$clock_net getName]
 
     set best ""
     foreach net $enable_leaves {

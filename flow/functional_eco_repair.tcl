@@ -28,7 +28,7 @@ estimate_parasitics -placement
 report_stage_timing 3_repair_start
 
 repair_design -max_utilization $max_utilization
-repair_timing -setup -setup_margin $setup_margin -max_utilization $max_utilization
+repair_timing -setup -setup_margin $functional_eco_setup_margin -max_utilization $max_utilization
 repair_hold
 
 detailed_placement

@@ -277,10 +277,18 @@ set eco_rounds             3
 
 # Cells and nets that the ECO copies in carry this prefix. A new flip-flop
 # joins the nearest leaf of its gate's tree that has fewer sinks than the
-# largest leaf of the released tree (64), and the nearest scan enable net.
+# largest leaf of the released tree (64) and has taken fewer than four new
+# ones, and the nearest scan enable net. With no cap, 16 flip-flops joined
+# one leaf and the latest clock arrival rose by 23 ps.
 set functional_eco_prefix        eco_
 set functional_eco_leaf_sinks    64
+set functional_eco_leaf_new      4
 set functional_eco_place_rounds  30
+
+# The new logic is repaired to this setup margin (ps). Its wires are
+# estimated from placement before routing, which read the new paths 75 ps
+# better than the extracted ones, and each routing round moves them again.
+set functional_eco_setup_margin  20
 
 # The released wires stand as they are, so the global router holds back
 # less of each layer for the new nets. At the release's 0.20, edges among

@@ -943,12 +943,17 @@ each stage saves a database from which the next one starts:
 2. The registers whose next state differs are found by comparing the
    function of every register input, clock-gate enable, SRAM input and
    output port in the two synthesized netlists, over 4,096 random patterns
-   of the leaves (registers, SRAM outputs and ports, which keep their names).
+   of the leaves (registers, SRAM outputs and ports, which keep their
+   names). Half the patterns set a leaf with a chance of 1/2, a quarter
+   with 1/16 and a quarter with 15/16, so that wide AND and OR terms, such
+   as the zero test of the label, are also seen true. The routed netlist
+   must show the same endpoints changed.
 3. The cones of the changed and new registers are copied from the new
-   netlist into the routed database. A copied cone stops at a net whose
-   function the routed database already carries under a name of release
-   1.0. The new flip-flops become scan flip-flops, and cells that no longer
-   drive anything are removed.
+   netlist into the routed database. A copied cone stops at a net of the
+   routed database whose values over the same patterns are equal. Names
+   alone are not trusted, since layout repair rewrites logic under old
+   names. The new flip-flops become scan flip-flops, and cells that no
+   longer drive anything are removed.
 4. The new cells are placed with every other cell locked. Each new
    flip-flop joins the nearest leaf of its gate's clock tree that has fewer
    than 64 sinks (the largest leaf of release 1.0), the nearest scan-enable
@@ -984,21 +989,21 @@ The ECO's own targets bound what it changes in the routed layout of release
 was run, as given in the following table. The delta compares the netlists
 of the released and the patched RTL, both synthesized with the release's
 script: 23,401 and 24,510 cells, with 642 changed endpoints (580 bits of
-``u_fixup.fixup_header`` and the 62 new flip-flops), 1,133 cells to copy and
-615 nets of the routed layout that the copied cones reuse. No released cell
+``u_fixup.fixup_header`` and the 62 new flip-flops), 1,131 cells to copy and
+617 nets of the routed layout that the copied cones reuse. No released cell
 is left without a load, since the released byte nets of the fixup stage
 feed the new select.
 
 =================  ========  ===================================================================
 Figure             Bound     Derivation
 =================  ========  ===================================================================
-``cells_added``    1,450     1,133 copied cells and 62 flip-flops, plus 20% for repair buffers,
+``cells_added``    1,450     1,131 copied cells and 62 flip-flops, plus 20% for repair buffers,
                              hold cells and resizing, as release 1.0 grew from 23,401 synthesized
                              cells to 27,989 placed instances (19.6%)
 ``cells_removed``  0         No released cell loses its last load
 ``cells_resized``  0         Repair is held to new cells and changed nets
 ``cells_moved``    0         Every released cell is locked while the new ones are placed
-``nets_rerouted``  5,200     2,576 changed nets: 1,195 new outputs, 580 released byte nets, 615
+``nets_rerouted``  5,200     2,576 changed nets: 1,193 new outputs, 580 released byte nets, 617
                              reused nets and at most 186 clock, scan-enable and scan nets of the
                              62 flip-flops; twice that for the router's rework of neighbours
 =================  ========  ===================================================================

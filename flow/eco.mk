@@ -74,7 +74,7 @@ $(ECO_PNR)/cones.sum: FORCE $(ECO_SYN_NETLIST) $(PNR_BUILD)/final.v
 
 $(ECO_EDITS): $(ECO_PNR)/cones.sum
 	python3 flow/eco_cones.py --released $(SYN_NETLIST) --patched $(ECO_SYN_NETLIST) --routed $(PNR_BUILD)/final.v \
-	    --lefs $(CELL_LEFS) $(CELL_LEFS_SLVT) $(MACRO_LEF) --libs $(LIBS_SS) \
+	    --lefs $(CELL_LEFS) $(CELL_LEFS_SLVT) $(MACRO_LEF) --libs $(LIBS_SS) $(LIBS_SS_SLVT) --inserted 'scan_out*' \
 	    --edits $@ --report $(ECO_PNR)/cones.rpt > $(ECO_PNR)/cones.log 2>&1 || { tail -n 30 $(ECO_PNR)/cones.log; exit 1; }
 
 $(ECO_PNR)/1_edit.sum: $(ECO_PNR)/cones.sum FORCE $(ECO_START_DB)

@@ -10,14 +10,15 @@ edits that carry the changed cones into the routed netlist of the first.
 
 Each net gets its values over 4,096 random patterns of the cone leaves
 (registers, SRAM outputs and ports, which keep their names in every
-netlist). An endpoint whose values differ has changed. A copied cone stops
-at any net whose values the released netlist also has, under a name that
-the routed netlist still carries, since layout repair keeps the function of
-every named net. Values are evidence, not proof: the equivalence check of
+netlist). An endpoint whose values differ has changed, and the routed
+netlist must agree. A copied cone stops at any routed net with the same
+values. Names alone are not trusted, since layout repair rewrites logic
+under old names. Values are evidence, not proof: the equivalence check of
 the finished layout against the patched netlist is the proof."""
 
 import argparse
 import collections
+import fnmatch
 import gzip
 import random
 import re
@@ -249,7 +250,16 @@ class Signatures:
 
     @staticmethod
     def leaf(*key):
-        return random.Random(repr(key)).getrandbits(WIDTH)
+        # Half the patterns set each leaf with a chance of 1/2, a quarter
+        # with 1/16 and a quarter with 15/16, so that wide AND and OR terms,
+        # such as a zero test of a field, are also seen true.
+        draw = random.Random(repr(key))
+        quarter = WIDTH // 4
+        sparse = draw.getrandbits(quarter) & draw.getrandbits(quarter) & draw.getrandbits(quarter) \
+            & draw.getrandbits(quarter)
+        dense = draw.getrandbits(quarter) | draw.getrandbits(quarter) | draw.getrandbits(quarter) \
+            | draw.getrandbits(quarter)
+        return draw.getrandbits(2 * quarter) | (sparse << (2 * quarter)) | (dense << (3 * quarter))
 
     def of(self, net):
         if net in self.memo:
@@ -325,6 +335,7 @@ parser.add_argument("--patched", required=True, help="synthesized netlist of the
 parser.add_argument("--routed", required=True, help="netlist of the routed release")
 parser.add_argument("--lefs", nargs="+", required=True)
 parser.add_argument("--libs", nargs="+", required=True)
+parser.add_argument("--inserted", nargs="*", default=[], help="output ports that the layout adds, such as scan outputs")
 parser.add_argument("--prefix", default="eco_")
 parser.add_argument("--edits", required=True, help="edit list, read by the ECO stage")
 parser.add_argument("--report", required=True)
@@ -340,6 +351,7 @@ for netlist in (released, patched, routed):
 functions = read_functions(args.libs)
 released_signatures = Signatures(released, functions)
 patched_signatures = Signatures(patched, functions)
+routed_signatures = Signatures(routed, functions)
 
 # Changed and new endpoints. The clock pins of new registers follow their
 # gates, and the scan pins are the layout's, so neither is compared.
@@ -358,6 +370,17 @@ for key, net in sorted(patched_endpoints.items()):
     elif patched_signatures.of(net) != released_signatures.of(released_endpoints[key]):
         changed.append(key)
 
+# The routed netlist must agree: an endpoint that it carries changes
+# exactly when it changed between the two syntheses.
+routed_endpoints = endpoints(routed)
+for key, net in patched_endpoints.items():
+    if key[0] == "port" and any(fnmatch.fnmatch(key[1], pattern) for pattern in args.inserted):
+        continue
+    if key in routed_endpoints and key in released_endpoints:
+        differs = patched_signatures.of(net) != routed_signatures.of(routed_endpoints[key])
+        if differs != (key in changed):
+            sys.exit(f"eco_cones: {key} compares differently against the routed netlist")
+
 removed = sorted(key for key in released_endpoints if key not in patched_endpoints and key[0] != "port")
 if removed:
     sys.exit(f"eco_cones: endpoints without a successor, e.g. {removed[:5]}")
@@ -367,14 +390,13 @@ for key in changed:
     if key[0] not in new_registers and key[0] not in routed.instances:
         sys.exit(f"eco_cones: {key[0]} is not in the routed netlist")
 
-# Nets of the released synthesis, by signature, that the routed netlist
-# still carries under the same name
+# Nets of the routed netlist by their own values. Repair rewrites logic
+# under old names, so a name alone proves nothing.
 reusable = {}
-for net in released.driver:
-    if net in routed.driver:
-        value = released_signatures.of(net)
-        if informative(value):
-            reusable.setdefault(value, net)
+for net in routed.driver:
+    value = routed_signatures.of(net)
+    if informative(value):
+        reusable.setdefault(value, net)
 
 # ----------------------------------------------------------------------------
 # Cone copy

@@ -42,16 +42,26 @@ proc net_pins {} {
 }
 
 # The detailed router stops when its count of markers no longer falls, and
-# a further call goes on from its wires. Up to three calls are made before
-# the stage fails.
+# a further call goes on from its wires. A marker that a call leaves takes
+# the wires of the nets it names with it, since the router was seen to
+# keep one same-net marker through two calls from the same wires. Up to
+# three calls are made before the stage fails.
 proc route_in_detail {report} {
     for {set call 1} {$call <= 3} {incr call} {
         detailed_route -output_drc $report -droute_end_iter $::route_end_iteration \
             -bottom_routing_layer $::bottom_layer -top_routing_layer $::top_layer -verbose 1
-        set markers [llength [regexp -all -inline -line {^violation type} [read_file $report]]]
+        set text [read_file $report]
+        set markers [llength [regexp -all -inline -line {^violation type} $text]]
         puts "functional_eco_final: detailed route call $call left $markers markers"
         if {$markers == 0} {
             return
+        }
+        foreach {match name} [regexp -all -inline {net:(\S+)} $text] {
+            set net [[block] findNet $name]
+            if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+                odb::dbWire_destroy [$net getWire]
+                puts "functional_eco_final: wires of $name taken off"
+            }
         }
     }
     error "functional_eco_final: $markers DRC markers remain after three calls, see $report"

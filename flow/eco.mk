@@ -115,7 +115,7 @@ ifndef PNR_FINISHED
 $(ECO_PNR)/final.def: $(ECO_PNR)/5_final.sum $(ECO_PNR)/4_route.odb
 	$(call RUN_ECO,flow/functional_eco_final.tcl,5_final)
 
-$(ECO_PNR)/final.v $(ECO_PNR)/final.odb $(ECO_PNR)/final.spef: $(ECO_PNR)/final.def ;
+$(ECO_PNR)/final.v $(ECO_PNR)/final.odb $(ECO_PNR)/final.spef $(ECO_PNR)/final_placed.def: $(ECO_PNR)/final.def ;
 
 ECO_GDS_COMMAND = $(subst $(FINAL_DEF),$(ECO_PNR)/final.def,$(subst $(FINAL_GDS),$(ECO_PNR)/final.gds,$(GDS_COMMAND)))
 
@@ -184,7 +184,7 @@ test-eco-views-check: eco-views views
 	fi
 
 eco-checks: $(ECO_PNR)/final.def $(ECO_PNR)/final.gds
-	@$(MAKE) --no-print-directory check-floorplan CHECK_DEF=$(ECO_PNR)/final.def
+	@$(MAKE) --no-print-directory check-floorplan CHECK_DEF=$(ECO_PNR)/final_placed.def
 	@$(ECO_FINISHED_MAKE) check-scan check-targets check-view-sdc test-view-sdc-check hold-census port-slack
 	@$(ECO_FINISHED_MAKE) check-reset-x NETLIST=$(ECO_PNR)/final.v
 	@$(MAKE) --no-print-directory check-eco-frozen check-eco-views test-eco-views-check eco-image eco-cone-paths

@@ -202,3 +202,13 @@ write_hold_slacks $report_dir/5_final.hold_slacks.txt
 report_clock_arrival 5_final
 report_slvt_share
 report_design_area
+
+# The floorplan check judges placement, pins and chains, and reads the
+# release's placed DEF, which has no wires. The same view of the ECO is
+# written last, with every signal wire taken off in this session only.
+foreach net [[block] getNets] {
+    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+    }
+}
+write_def $build_dir/final_placed.def

@@ -172,14 +172,64 @@ foreach net [[block] getNets] {
     }
 }
 
-# Chain members that a new flip-flop can go in front of
+# The scan input that a net reaches, through buffers, delay cells and
+# inverters only, since repair rebuilt some links as inverter pairs
+proc next_scan_input {net} {
+    set found {}
+    set queue [list $net]
+    set seen [dict create]
+    while {[llength $queue]} {
+        set current [lindex $queue 0]
+        set queue [lrange $queue 1 end]
+        if {[dict exists $seen [$current getName]]} {
+            continue
+        }
+        dict set seen [$current getName] 1
+        foreach iterm [$current getITerms] {
+            if {[$iterm isOutputSignal]} {
+                continue
+            }
+            if {[[$iterm getMTerm] getName] eq "SI"} {
+                lappend found [$iterm getInst]
+            } elseif {[regexp {^(BUF|HB|INV)} [[[$iterm getInst] getMaster] getName]]} {
+                foreach output [[$iterm getInst] getITerms] {
+                    if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                        lappend queue [$output getNet]
+                    }
+                }
+            }
+        }
+    }
+    if {[llength $found] > 1} {
+        error "functional_eco_place: [$net getName] reaches [llength $found] scan inputs"
+    }
+    return [lindex $found 0]
+}
+
+# Chain members that a new flip-flop can go in front of, with their chain,
+# traced from each scan input port
+set chain_of [dict create]
+for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
+    set net [[[block] findBTerm "$scan_in_port\[$chain\]"] getNet]
+    while {[set member [next_scan_input $net]] ne ""} {
+        dict set chain_of [$member getName] $chain
+        set net [[$member findITerm QN] getNet]
+    }
+}
 set chain_flops {}
 foreach inst [[block] getInsts] {
     set si [$inst findITerm SI]
     if {$si ne "NULL" && [$si getNet] ne "NULL"} {
+        if {![dict exists $chain_of [$inst getName]]} {
+            error "functional_eco_place: [$inst getName] is on no chain"
+        }
         lappend chain_flops $inst
     }
 }
+
+# The chains stay balanced: each takes at most its share of the new ones.
+set chain_quota [expr {int(ceil(double([llength [read_new_registers]]) / $scan_chain_count))}]
+set chain_new [dict create]
 
 set joined [dict create]
 set clock_report [open $report_dir/2_place.new_registers.txt w]
@@ -215,10 +265,14 @@ foreach entry [read_new_registers] {
     set enable_net [lindex $best 1]
     join_net [$inst findITerm SE] $enable_net
 
-    # The new flip-flop goes in front of the nearest chain member, which
-    # then shifts from the new one's output.
+    # The new flip-flop goes in front of the nearest chain member of a chain
+    # below its share, which then shifts from the new one's output.
     set best ""
     foreach member $chain_flops {
+        set chain [dict get $chain_of [$member getName]]
+        if {[dict exists $chain_new $chain] && [dict get $chain_new $chain] >= $chain_quota} {
+            continue
+        }
         set cost [distance $inst $member]
         if {$best eq "" || $cost < [lindex $best 0]} {
             set best [list $cost $member]
@@ -233,6 +287,9 @@ foreach entry [read_new_registers] {
     [$inst findITerm SI] connect $scan_net
     $scan_net setDoNotTouch $protected
     join_net $follower_si [[$inst findITerm QN] getNet]
+    set chain [dict get $chain_of [$follower getName]]
+    dict set chain_of [$inst getName] $chain
+    dict incr chain_new $chain
     lappend chain_flops $inst
 
     puts $clock_report [format "%-45s %-32s %-20s before %s" $name [$clock_net getName] [$enable_net getName] \

@@ -227,9 +227,30 @@ foreach inst [[block] getInsts] {
     }
 }
 
-# The chains stay balanced: each takes at most its share of the new ones.
-set chain_quota [expr {int(ceil(double([llength [read_new_registers]]) / $scan_chain_count))}]
-set chain_new [dict create]
+# The chains stay balanced within one flip-flop: each takes the whole
+# share of the new ones, and only as many chains as the remainder allows
+# take one more.
+set new_count   [llength [read_new_registers]]
+set chain_share [expr {$new_count / $scan_chain_count}]
+set chain_extra [expr {$new_count % $scan_chain_count}]
+set chain_new   [dict create]
+
+proc chain_full {chain} {
+    set taken [expr {[dict exists $::chain_new $chain] ? [dict get $::chain_new $chain] : 0}]
+    if {$taken < $::chain_share} {
+        return 0
+    }
+    if {$taken > $::chain_share} {
+        return 1
+    }
+    set above 0
+    dict for {other count} $::chain_new {
+        if {$count > $::chain_share} {
+            incr above
+        }
+    }
+    return [expr {$above >= $::chain_extra}]
+}
 
 set joined [dict create]
 set clock_report [open $report_dir/2_place.new_registers.txt w]
@@ -266,11 +287,10 @@ foreach entry [read_new_registers] {
     join_net [$inst findITerm SE] $enable_net
 
     # The new flip-flop goes in front of the nearest chain member of a chain
-    # below its share, which then shifts from the new one's output.
+    # with room, which then shifts from the new one's output.
     set best ""
     foreach member $chain_flops {
-        set chain [dict get $chain_of [$member getName]]
-        if {[dict exists $chain_new $chain] && [dict get $chain_new $chain] >= $chain_quota} {
+        if {[chain_full [dict get $chain_of [$member getName]]]} {
             continue
         }
         set cost [distance $inst $member]

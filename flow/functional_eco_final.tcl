@@ -42,26 +42,17 @@ proc net_pins {} {
 }
 
 # The detailed router stops when its count of markers no longer falls, and
-# a further call goes on from its wires. A marker that a call leaves takes
-# the wires of the nets it names with it, since the router was seen to
-# keep one same-net marker through two calls from the same wires. Up to
-# three calls are made before the stage fails.
+# a further call goes on from its wires. Up to three calls are made before
+# the stage fails. Taking the wires off the nets that a marker names was
+# tried as well, and turned 142 markers into 6,829.
 proc route_in_detail {report} {
     for {set call 1} {$call <= 3} {incr call} {
         detailed_route -output_drc $report -droute_end_iter $::route_end_iteration \
             -bottom_routing_layer $::bottom_layer -top_routing_layer $::top_layer -verbose 1
-        set text [read_file $report]
-        set markers [llength [regexp -all -inline -line {^violation type} $text]]
+        set markers [llength [regexp -all -inline -line {^violation type} [read_file $report]]]
         puts "functional_eco_final: detailed route call $call left $markers markers"
         if {$markers == 0} {
             return
-        }
-        foreach {match name} [regexp -all -inline {net:(\S+)} $text] {
-            set net [[block] findNet $name]
-            if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
-                odb::dbWire_destroy [$net getWire]
-                puts "functional_eco_final: wires of $name taken off"
-            }
         }
     }
     error "functional_eco_final: $markers DRC markers remain after three calls, see $report"
@@ -79,9 +70,13 @@ while {$violations > 0 && $round < $eco_rounds} {
     protect_start_objects
     lock_start_instances
 
+    # The first round repairs to the margin. Later rounds mend only what
+    # is left, since a second round to the margin changed about 1,000 nets
+    # and the router could not close them.
+    set margin [expr {$round == 1 ? $functional_eco_setup_margin : 0}]
     global_route -start_incremental
     repair_design -max_utilization $max_utilization
-    repair_timing -setup -setup_margin $functional_eco_setup_margin -max_utilization $max_utilization
+    repair_timing -setup -setup_margin $margin -max_utilization $max_utilization
     repair_hold 1
     detailed_placement
     unlock_start_instances

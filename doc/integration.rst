@@ -447,3 +447,60 @@ The pin order is handed over as ``pins/resolver.pins`` (west edge) and
 ``pins/deparser.pins`` (east edge), in the format and order of section 2.
 The floorplan reads them, and the floorplan check holds the placed pins to
 them (run signoff-4, own checks).
+
+9. Release 1.1
+==============
+
+9.1 What changes for the neighbours
+-----------------------------------
+
+Release 1.1 writes the outer IPv6 flow label of encapsulation types 1 and 3
+from the descriptor's flow hash (the Catamaran-ENC interface specification,
+sections 6.1 and 6.2). The deparser sees bytes *L*\+1 (bits [3:0]) to
+*L*\+3 of such headers change, and nothing else. It was made as an ECO on
+the routed layout of release 1.0, so the following hold for the chip:
+
+* The abstract (LEF) and the pins are those of release 1.0, line for line.
+  The own check ``make check-eco-views`` compares them, and sign-off's
+  frozen check holds ports, pins, pin order and outline to release 1.0.
+  The pin order files of section 8.5 serve both releases.
+* The bump openings, the power grid and every released cell's place are
+  unchanged, so sections 5 and 8.3 hold as they stand.
+* The timing models, the SDCs, the netlist, the SPEF and the scan-chain view
+  are written anew from the layout of release 1.1 (``make eco-views``, in
+  ``build/eco/pnr/views``). The port budgets are those of release 1.0.
+* The 62 new flip-flops lie on the existing scan chains, which grow from
+  371 flip-flops to 374 (2 chains) and 375 (14 chains), so one shift load takes 375
+  cycles of ``scan_clk``. Test patterns must be generated from the new
+  chain view.
+
+9.2 Figures of release 1.1
+--------------------------
+
+The figures of release 1.1 are given in the following table beside those
+of release 1.0 (section 8). Those of release 1.1 come from run release-1.1:
+sign-off's own figures, and the layout tool's from ``make eco-checks`` on
+the same layout. Everything through the SRAMs, the power and the IR drop
+are estimates, as in section 8.
+
+==================================  =====================  =====================
+Figure                              Release 1.0            Release 1.1
+==================================  =====================  =====================
+Clock latest / spread at SS (flow)  300.7 / 33.1 ps        318.2 / 49.1 ps
+Clock latest / spread at TT (flow)  224.4 / 27.4 ps        236.6 / 38.5 ps
+Clock latest / spread at FF (flow)  182.2 / 25.1 ps        191.1 / 33.2 ps
+Sign-off mean arrival, SS / TT /    263.9 / 198.0 /        267.5 / 200.5 /
+FF                                  161.3 ps               163.2 ps
+Sign-off skew, port skew            25.5, 12.6 ps          40.2, 14.0 ps
+Worst port group at SS, setup       +110.9 ps              +107.9 ps
+(``desc_inputs``)
+Worst port group at FF, hold        +12.4 ps               +13.7 ps
+(``desc_inputs``)
+Static IR drop, VDD / VSS           1.22% / 1.28%          1.37% / 1.45%
+Power on ``workload`` at TT         78.95 mW               79.99 mW
+==================================  =====================  =====================
+
+The port budgets and the clock pin are those of release 1.0, so the chip's
+constraints stand. The latest clock arrivals lie on the leaves that the
+new flip-flops joined, and the port registers lie within 14.0 ps of
+the mean arrival (sign-off's port skew, at most 50 ps).

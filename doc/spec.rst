@@ -956,14 +956,19 @@ each stage saves a database from which the next one starts:
    longer drive anything are removed.
 4. The new cells are placed with every other cell locked. Each new
    flip-flop joins the nearest leaf of its gate's clock tree that has fewer
-   than 64 sinks (the largest leaf of release 1.0), the nearest scan-enable
-   net, and the scan chain in front of the nearest chain member.
+   than 64 sinks (the largest leaf of release 1.0) and has taken fewer than
+   four new ones, the nearest scan-enable net, and the scan chain in front
+   of the nearest chain member, such that the chains stay balanced within
+   one flip-flop.
 5. Setup and hold are repaired on the new cells and the changed nets alone,
    to the margins of section 6.4, on placement parasitics, with the shift
    paths timed at the core clock as in release 1.0.
 6. The changed nets are routed again around the released wires, and repair
    rounds on the extracted parasitics follow until no endpoint misses its
-   margin. The layout is filled and streamed as in release 1.0.
+   margin. The first round repairs the new logic to 20 ps of setup slack,
+   since placement estimates read its paths better than the extracted
+   wires, and later rounds mend only what is left below zero. The layout
+   is filled and streamed as in release 1.0.
 
 The random patterns are evidence, not proof. Sign-off proves the finished
 layout equal to the patched netlist and to the patched RTL.

@@ -30,6 +30,8 @@ signoff-3    SIGNOFF PASS         +78       0         +19       0         0     
 route-3      GDS                  +114      0         +9        0         0      4,345
 signoff-4    SIGNOFF PASS         +115      0         +8        0         0      4,345
 release-1.0  SIGNOFF PASS         +115      0         +8        0         0      4,345
+eco-1        GDS (ECO, route-3)   +7        0         +8        0         0      4,486
+release-1.1  SIGNOFF PASS         +51       0         +8        0         0      4,486
 ===========  ===================  ========  ========  ========  ========  =====  ==========
 
 The synthesis figures of syn-1 are the timer's report with ideal clocks and
@@ -42,4 +44,7 @@ and sign-off's cell area, since its layout is the one that signoff-4 rebuilt
 and judged. Release-1.0 is the release run of version 1.0, whole and
 against the release bars, on the same layout. The slack of signoff-1 is
 not a sign-off figure, because the flip-flops' pins had no parasitics in
-that run.
+that run. Eco-1 is the ECO of release 1.1 on the routed database of
+route-3, with the layout tool's figures of its last layout, and
+release-1.1  SIGNOFF PASS         +51       0         +8        0         0      4,486
+sign-off's figures.

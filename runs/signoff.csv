@@ -14,3 +14,18 @@ catamaran_enc,setup_slack_ns,0.115004
 catamaran_enc,synth_cells,23392
 catamaran_enc,timed_endpoints,27575
 catamaran_enc,wire_length_um,360966
+catamaran_enc_eco,bench_headers_per_cycle,1
+catamaran_enc_eco,bench_latency_cycles,7
+catamaran_enc_eco,cell_area_um2,4486.34
+catamaran_enc_eco,core_area_um2,35204.4
+catamaran_enc_eco,die_area_um2,36548.9
+catamaran_enc_eco,excepted_endpoints,34
+catamaran_enc_eco,exceptions,9
+catamaran_enc_eco,hold_slack_ns,0.008037
+catamaran_enc_eco,max_delays_ns,1
+catamaran_enc_eco,period_ns,1
+catamaran_enc_eco,power_mw,79.9932
+catamaran_enc_eco,setup_slack_ns,0.050915
+catamaran_enc_eco,synth_cells,24501
+catamaran_enc_eco,timed_endpoints,27823
+catamaran_enc_eco,wire_length_um,394898

@@ -21,14 +21,31 @@ The picture is drawn by `flow/image_readme.py` from the routed DEF of run
 route-3. The full routed picture with the M5 to M7 grid is
 `runs/images/catamaran_enc_routed.png`.
 
-**Status: release 1.0 is signed off at commit 975b48a (tag `v1.0`).**
-`make signoff`, run from a clean checkout of that commit, rebuilt the block
-to GDS and gave SIGNOFF PASS (30 passed, its record matching
-`runs/signoff.csv`), every own check passed, and
+**Status: release 1.1 is signed off (tag `v1.1`).**
+Release 1.1 adds the outer IPv6 flow label from the flow hash (types 1 and
+3), made as a functional ECO on the routed layout of release 1.0 (the
+specification, section 14; run eco-1). In a clean checkout `make signoff`
+rebuilt release 1.0 byte for byte (final DEF SHA-256 c60bcf31c382d549...)
+and signed it off, and then built the ECO and signed it off with its own
+configuration, `signoff/catamaran_enc_eco.toml` (SIGNOFF PASS, 30
+passed), every own check passing on both layouts. The
+run is release-1.1 in `runs/`; it was resumed on later commits that changed
+only the ECO's scripts, as its record says.
+
+The ECO changed 580 bits of the fixup register and added 62 flip-flops: it
+added 1,248 cells and removed, resized and moved none, rerouted
+3,712 nets, and left ports, pins, pin order, outline, clock tree
+and placement of release 1.0 as they were, the new flip-flops aside. Its
+setup slack at SS is +50.9 ps in `func` and +2,518.0 ps in
+`shift`, and its hold slack at FF +8.0 ps in both modes.
+
+Release 1.0 is signed off at commit 975b48a (tag `v1.0`) and still builds
+and signs off from the same checkout (`make gds`, `signoff/catamaran_enc.toml`):
+`make signoff`, run from a clean checkout of that commit, gave SIGNOFF PASS
+(30 passed, its record matching `runs/signoff.csv`), and
 `signoff run signoff/catamaran_enc.toml --release` then gave SIGNOFF PASS on
-the same build (run release-1.0 in `runs/`). Its layout is byte for byte
-that of run route-3, first signed off in run signoff-4 from commit 0585dd9,
-which wrote `runs/signoff.csv`. The RTL is frozen at commit 24ba1f6 (the
+the same build (run release-1.0). Its layout is byte for byte that of run
+route-3. The RTL of release 1.0 is frozen at commit 24ba1f6 (the
 specification, section 13). `signoff/pending` is empty.
 
 ## Targets and results
@@ -66,22 +83,48 @@ cells is about twice that count (the specification, section 12).
 Figures through the SRAMs, the power and the IR drop rest on the SRAM's
 typical-only view and are estimates.
 
+## Release 1.1
+
+The figures of release 1.1 are given beside those of release 1.0 in the
+following table (runs eco-1 and release-1.1; sign-off's figures unless
+named otherwise).
+
+| Figure | Release 1.0 | Release 1.1 |
+|---|---|---|
+| Setup slack at SS, `func` / `shift` | +115.0 / +2,520.6 ps | +50.9 / +2,518.0 ps |
+| Hold slack at FF, `func` / `shift` | +8.0 / +8.0 ps | +8.0 / +8.0 ps |
+| Clock insertion delay / spread at SS (flow) | 300.7 / 33.1 ps | 318.2 / 49.1 ps |
+| Clock insertion delay / spread at FF (flow) | 182.2 / 25.1 ps | 191.1 / 33.2 ps |
+| Placed instances, cell area | 27,989, 4,345.0 um2 | 29,237, 4,486.3 um2 |
+| Flip-flops, scan chains | 5,938, 16 of 371 | 6,000, 2 of 374, 14 of 375 |
+| Power on the workload at TT | 78.95 mW | 79.99 mW |
+| Static IR drop, worst rail | 1.28% | 1.45% |
+| ECO: cells added / removed / resized / moved | | 1,248 / 0 / 0 / 0 (bounds 1,450 / 0 / 0 / 0) |
+| ECO: nets rerouted | | 3,712 (bound 5,200) |
+
+Release 1.0 still builds and signs off from the same checkout: the ECO's
+stages start from its routed database, and its RTL, scripts and
+configuration are those of commit 975b48a.
+
 ## Closed and open
 
-Closed: every check of the sign-off command in release-1.0, whole and
-against the release bars (30 passed, 4 with nothing to judge), the project's own checks (floorplan, pins, bumps, scan
-shift through every chain, four-state reset, clock, SLVT, tracks, GDS
-layers), the hand-off views with their SDC comparison (every port path
-within 1 ps at SS and FF in both modes), and the seven review faults, each
-seen to fail the bench run that the design review names.
+Closed: every check of the sign-off command on both releases, whole, and
+against the release bars for each (release-1.0 and release-1.1); the
+project's own checks on both layouts (floorplan, pins, bumps, scan shift
+through every chain, four-state reset, clock, SLVT, tracks, GDS layers,
+the hand-off views with their SDC comparison, and for release 1.1 its
+frozen table and the abstract and pins against release 1.0); the seven
+review faults of release 1.0 and the four serious ones of the release 1.1
+review, each seen to fail the check that the design review names.
 
 Open or left out, each with its reason in the run records:
 
 - The SRAM timing views are typical only; every figure through an SRAM, the
   power and the IR drop are estimates.
-- The DRC deck runs on 77 of the die's 384 windows, as the sign-off command
-  draws them, and 115,193 markers of 12 rules that stock blocks also break
-  are not judged.
+- The DRC deck runs on 77 of the die's 384 windows in each run, as the
+  sign-off command draws them, and markers of 12 rules that stock blocks
+  also break are not judged (115,193 in release 1.0). Further draws on
+  release 1.1 are recorded in run release-1.1.
 - LVS traces metal and vias only: the kit has no LVS deck.
 - Equivalence is proved with `scan_en` at 0 and the scan outputs left out;
   the shift through every chain is an own check.
@@ -99,11 +142,20 @@ Open or left out, each with its reason in the run records:
   in flat timing than alone; the block's +8.0 ps would cover that, but no
   run here shows it.
 - The hold census runs in the layout tool's timer, not in sign-off's.
-- One drawn mutant survives in the release run (29 of 30 caught, the bar
-  is 85%): the fixup stage's clock-gate enable with its valid term stuck at
-  1. It changes no output port in any cycle of the 12 bench runs
+- One drawn mutant survives in the release run of 1.0 (29 of 30 caught,
+  the bar is 85%): the fixup stage's clock-gate enable with its valid term
+  stuck at 1. It changes no output port in any cycle of the 12 bench runs
   (`make mutant-ports`), and the bench may not reach inside the block, so
   no bench run can catch it; it changes only the clock gate's activity.
+- In release 1.1's two further mutant draws one control mutant survives in
+  each (19 of 20, the bar is 70%). The template gate's enable with its
+  valid term stuck at 1 changes no port in any cycle of the 12 runs (the
+  port probe), like the one above. The holding queue's push term of its
+  last entry stuck at 0 is unreachable: `adv` is registered from the next
+  state of that entry's valid bit, so no push meets a full queue.
+- The ECO's clock tree is that of release 1.0 with 62 more sinks, so the
+  leaves that they join are later: insertion delay and spread rose as the
+  table above gives, within the limits of 350 and 80 ps.
 
 ## Use
 
@@ -122,12 +174,17 @@ ports),
 `make equivalence`, the own checks
 `make check-floorplan check-scan check-reset-x check-targets`, and
 `make signoff`, which rebuilds everything and runs the whole sign-off and
-the own checks. `.ci/run` is what CI runs on every landing.
+the own checks of both releases. Release 1.1 has `make eco-test` (the
+patched bench), `make eco-gds` (the ECO stages), `make eco-views`,
+`make eco-checks` and `make signoff-eco`. `.ci/run` is what CI runs on
+every landing.
 
 ## Tools
 
-The project needs the installed sign-off command `signoff` (its configuration
-is `signoff/catamaran_enc.toml`, including the locked limits), Verilator,
+The project needs the installed sign-off command `signoff` (its
+configurations are `signoff/catamaran_enc.toml` for release 1.0 and
+`signoff/catamaran_enc_eco.toml` for release 1.1, each including the locked
+limits), Verilator,
 OpenROAD and KLayout, and four design tools for synthesis, place and route,
 simulation and equivalence. `tools/README.rst` names them, with their versions
 and the step each one runs. The ASAP7 kit is read where it is installed

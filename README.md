@@ -21,16 +21,18 @@ The picture is drawn by `flow/image_readme.py` from the routed DEF of run
 route-3. The full routed picture with the M5 to M7 grid is
 `runs/images/catamaran_enc_routed.png`.
 
-**Status: release 1.1 is signed off (tag `v1.1`).**
+**Status: release 1.1 is signed off at commit fca9498 (tag `v1.1`).**
 Release 1.1 adds the outer IPv6 flow label from the flow hash (types 1 and
 3), made as a functional ECO on the routed layout of release 1.0 (the
 specification, section 14; run eco-1). In a clean checkout `make signoff`
 rebuilt release 1.0 byte for byte (final DEF SHA-256 c60bcf31c382d549...)
 and signed it off, and then built the ECO and signed it off with its own
 configuration, `signoff/catamaran_enc_eco.toml` (SIGNOFF PASS, 30
-passed), every own check passing on both layouts. The
-run is release-1.1 in `runs/`; it was resumed on later commits that changed
-only the ECO's scripts, as its record says.
+passed), every own check passing on both layouts, and
+`signoff run signoff/catamaran_enc_eco.toml --release` then gave SIGNOFF
+PASS on the same build (31 passed, its record matching). The run is release-1.1
+in `runs/`; it was resumed on later commits that changed only the ECO's
+scripts, as its record says.
 
 The ECO changed 580 bits of the fixup register and added 62 flip-flops: it
 added 1,248 cells and removed, resized and moved none, rerouted
@@ -50,10 +52,11 @@ specification, section 13). `signoff/pending` is empty.
 
 ## Targets and results
 
-Each target of the specification is given against its measured figure and the
-run that gave it (records in `runs/`). Every figure comes from the layout of
-route-3, which release-1.0 rebuilt from commit 975b48a and signoff-4 from
-commit 0585dd9, with the same sign-off figures.
+Each target of the specification is given against its measured figure for
+release 1.0 and the run that gave it (records in `runs/`). Every figure comes
+from the layout of route-3, which release-1.0 rebuilt from commit 975b48a and
+signoff-4 from commit 0585dd9, with the same sign-off figures. Release 1.1
+meets the same targets; its figures follow in the next section.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -123,8 +126,10 @@ Open or left out, each with its reason in the run records:
   power and the IR drop are estimates.
 - The DRC deck runs on 77 of the die's 384 windows in each run, as the
   sign-off command draws them, and markers of 12 rules that stock blocks
-  also break are not judged (115,193 in release 1.0). Further draws on
-  release 1.1 are recorded in run release-1.1.
+  also break are not judged (115,193 in release 1.0). For release 1.1 two
+  further draws (`--seed 1` and `7`) found no judged marker, and with the
+  default draw 134 of the 384 windows were checked; 250 never were (run
+  release-1.1, section 3).
 - LVS traces metal and vias only: the kit has no LVS deck.
 - Equivalence is proved with `scan_en` at 0 and the scan outputs left out;
   the shift through every chain is an own check.

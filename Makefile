@@ -173,3 +173,4 @@ clean-eq:
 
 include checks/checks.mk
 include flow/eco.mk
+include flow/grade.mk

@@ -305,9 +305,13 @@ proc check_run {} {
     }
     expect {![llength $high]} "layers: nothing above $::target_top_layer [lrange [lsort -unique $high] 0 3]"
 
+    # Signals route on M2 to M7. A routed net reaches a cell's M1 pin by a
+    # V1 via alone, so M1 may hold the lower end of such a via but no
+    # segment or patch of its own.
     set bottom_level [[$tech findLayer $::target_bottom_layer] getRoutingLevel]
     set layer_ops [list $::odb::dbWireDecoder_PATH $::odb::dbWireDecoder_JUNCTION \
         $::odb::dbWireDecoder_SHORT $::odb::dbWireDecoder_VWIRE]
+    set point_ops [list $::odb::dbWireDecoder_POINT $::odb::dbWireDecoder_POINT_EXT]
     set wired_low {}
     foreach net [$block getNets] {
         if {[$net getSigType] in {POWER GROUND}} continue
@@ -315,18 +319,29 @@ proc check_run {} {
         if {$wire eq "NULL"} continue
         set decoder [odb::dbWireDecoder]
         $decoder begin $wire
+        set layer NULL
+        set points 0
         while {[set op [$decoder next]] != $::odb::dbWireDecoder_END_DECODE} {
-            set layer NULL
+            set drawn NULL
             if {$op in $layer_ops} {
                 set layer [$decoder getLayer]
-            } elseif {$op == $::odb::dbWireDecoder_VIA} {
-                set layer [[$decoder getVia] getTopLayer]
-            } elseif {$op == $::odb::dbWireDecoder_TECH_VIA} {
-                set layer [[$decoder getTechVia] getTopLayer]
+                set points 0
+            } elseif {$op in $point_ops} {
+                incr points
+                if {$points > 1} {
+                    set drawn $layer
+                }
+            } elseif {$op == $::odb::dbWireDecoder_RECT} {
+                set drawn $layer
+            } elseif {$op in [list $::odb::dbWireDecoder_VIA $::odb::dbWireDecoder_TECH_VIA]} {
+                set via [expr {$op == $::odb::dbWireDecoder_VIA ? [$decoder getVia] : [$decoder getTechVia]}]
+                set drawn [$via getTopLayer]
+                set layer [expr {$layer eq [$via getBottomLayer] ? [$via getTopLayer] : [$via getBottomLayer]}]
+                set points 1
             }
-            if {$layer ne "NULL" && [$layer getType] eq "ROUTING"
-                && ([$layer getRoutingLevel] < $bottom_level || [$layer getRoutingLevel] > $top_level)} {
-                lappend wired_low "[$net getName] on [$layer getName]"
+            if {$drawn ne "NULL" && [$drawn getType] eq "ROUTING"
+                && ([$drawn getRoutingLevel] < $bottom_level || [$drawn getRoutingLevel] > $top_level)} {
+                lappend wired_low "[$net getName] on [$drawn getName]"
                 break
             }
         }

@@ -23,7 +23,7 @@ switch -- $mode {
         read_timing
     }
     func - shift {
-        read_sdc constraints/catamaran_enc.$mode.sdc
+        read_sdc [dict get [list func $sdc_file shift $shift_sdc_file] $mode]
         set_propagated_clock [all_clocks]
     }
     default {

@@ -184,7 +184,7 @@ test-eco-views-check: eco-views views
 	fi
 
 eco-checks: $(ECO_PNR)/final.def $(ECO_PNR)/final.gds
-	@$(MAKE) --no-print-directory check-floorplan CHECK_DEF=$(ECO_PNR)/final_placed.def
+	@$(MAKE) --no-print-directory check-floorplan CHECK_DEF=$(ECO_PNR)/final.def
 	@$(ECO_FINISHED_MAKE) check-scan check-targets check-view-sdc test-view-sdc-check hold-census port-slack
 	@$(ECO_FINISHED_MAKE) check-reset-x NETLIST=$(ECO_PNR)/final.v
 	@$(MAKE) --no-print-directory check-eco-frozen check-eco-views test-eco-views-check eco-image eco-cone-paths

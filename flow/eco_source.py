@@ -14,6 +14,8 @@ import sys
 parser = argparse.ArgumentParser()
 parser.add_argument("--out", required=True)
 parser.add_argument("--patches", nargs="*", default=[])
+parser.add_argument("--period", type=float, help="core clock period in ns of a speed grade")
+parser.add_argument("--sdc", help="functional constraints of a speed grade")
 args = parser.parse_args()
 
 out = pathlib.Path(args.out)
@@ -26,8 +28,8 @@ for folder in ["rtl", "tb"]:
     shutil.copytree(folder, out / folder)
 shutil.copy("design.json", out / "design.json")
 
-# Patches in name order, each of which must apply cleanly
-for patch in sorted(args.patches):
+# Patches in the order given, each of which must apply cleanly
+for patch in args.patches:
     result = subprocess.run(["patch", "-p1", "--batch", "--forward", "--no-backup-if-mismatch",
                              "-d", str(out), "-i", str(pathlib.Path(patch).resolve())],
                             capture_output=True, text=True)
@@ -54,6 +56,13 @@ design["bench"]["files"] = [rooted(path) for path in design["bench"]["files"]]
 design["bench"]["inc"] = [rooted(path) for path in design["bench"]["inc"]]
 design["bench"]["data"] = [rooted(path) for path in design["bench"]["data"]]
 design["model"] = rooted(design["model"])
+if args.period:
+    for clock in design["clocks"]:
+        if clock["port"] == "clk":
+            clock["period_ns"] = args.period
+            clock["target_ns"] = args.period
+if args.sdc:
+    design["flow"]["sdc"] = [args.sdc]
 (out / "design.json").write_text(json.dumps(design, indent=2) + "\n")
 
 bench_list = out / "tb" / "bench.f"

@@ -41,6 +41,9 @@ if {abs($sram_total - $sram_area_um2) > 1.0} {
 
 set core_area   [expr {($cell_area + $sram_total) / $core_utilization}]
 set core_width  [expr {$site_width * round(sqrt($core_area / $core_aspect) / $site_width)}]
+if {$fixed_core_width ne ""} {
+    set core_width $fixed_core_width
+}
 
 # Both SRAM rows sit flush with the core edges, with their M4 pins on the M4
 # tracks. The south margin already puts the next-hop pins on tracks; the row

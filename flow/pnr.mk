@@ -13,6 +13,7 @@ endif
 PNR_BUILD   ?= build/pnr
 PNR_NETLIST ?= build/syn/catamaran_enc.v
 PNR_SDC     ?= constraints/catamaran_enc.func.sdc
+PNR_SDC_SHIFT ?= constraints/catamaran_enc.shift.sdc
 PNR_THREADS ?= $(or $(TOOL_THREADS),8)
 OPENROAD    ?= openroad
 
@@ -20,7 +21,7 @@ OPENROAD    ?= openroad
 PLACED_NETLIST := $(PNR_BUILD)/4_scan_stitch.v
 
 # Every stage script reads its paths from these.
-export PNR_BUILD PNR_NETLIST PNR_SDC PNR_THREADS
+export PNR_BUILD PNR_NETLIST PNR_SDC PNR_SDC_SHIFT PNR_THREADS PNR_SETTINGS_GRADE
 export TECH_LEF TECH_SET_RC TECH_TRACKS
 export CELL_LEFS CELL_LEFS_SLVT MACRO_LEF MACRO_LIB
 export LIBS_SS := $(LIBS_SS)
@@ -44,13 +45,16 @@ PNR_PINS   := pins/resolver.pins pins/deparser.pins
 # the first stage whose inputs differ, whatever the file dates say.
 settings_of = awk -v want='^($(1))$$' \
     '/^\# -+$$/ { rule++; next } rule % 2 == 1 && /^\# / { name = substr($$0, 3); next } name ~ want' \
-    flow/settings.tcl | sha256sum | sed 's/-$$/settings: $(1)/'
+    flow/settings.tcl $(PNR_SETTINGS_GRADE) | sha256sum | sed 's/-$$/settings: $(1)/'
 
 define write_stamp
 	@mkdir -p $(@D)
 	@{ sha256sum $(1); $(call settings_of,Design and views|$(2)); $(if $(3),cat $(3);) } > $@.new
 	@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; echo "stamp: $(@F) changed"; fi
 endef
+
+# $(call mode_sdc,MODE) is the committed SDC of the mode.
+mode_sdc = $(if $(filter func,$(1)),$(PNR_SDC),$(PNR_SDC_SHIFT))
 
 RUN_PNR = $(PNR) $(1) > $(PNR_BUILD)/$(2).log 2>&1 || { tail -n 30 $(PNR_BUILD)/$(2).log; exit 1; }
 
@@ -287,8 +291,7 @@ hold-census: $(CENSUS_REPORTS)
 # the clock arrival at the sinks in the functional mode
 PORT_SLACK_REPORTS := $(foreach mode,func shift,$(foreach corner,slow typical fast,$(PNR_BUILD)/reports/ports.$(mode).$(corner).rpt))
 
-$(PNR_BUILD)/reports/ports.%.rpt: $(FINAL_DEF) flow/port_slack.tcl constraints/catamaran_enc.func.sdc \
-                                  constraints/catamaran_enc.shift.sdc
+$(PNR_BUILD)/reports/ports.%.rpt: $(FINAL_DEF) flow/port_slack.tcl $(PNR_SDC) $(PNR_SDC_SHIFT)
 	PNR_PORT_MODE=$(basename $*) PNR_PORT_CORNER=$(subst .,,$(suffix $*)) PNR_PORT_REPORT=$@ \
 	    $(PNR) flow/port_slack.tcl > $(basename $@).log 2>&1 || { tail -n 30 $(basename $@).log; exit 1; }
 
@@ -297,6 +300,20 @@ $(PNR_BUILD)/reports/ports.rpt: $(PORT_SLACK_REPORTS)
 	  echo; grep -h '^clock ' $^ | head -n 1; grep -h '^clk ' $^; } > $@
 
 port-slack: $(PNR_BUILD)/reports/ports.rpt
+
+# ----------------------------------------------------------------------------
+# Slack by pipeline edge
+# ----------------------------------------------------------------------------
+
+# Worst setup slack at SS into each edge of the pipeline, under the
+# functional constraints as sign-off reads them
+.PHONY: stage-slack
+
+$(PNR_BUILD)/reports/stages.rpt: $(FINAL_DEF) flow/stage_slack.tcl $(PNR_SDC)
+	@mkdir -p $(@D)
+	PNR_STAGE_REPORT=$@ $(PNR) flow/stage_slack.tcl > $(basename $@).log 2>&1 || { tail -n 30 $(basename $@).log; exit 1; }
+
+stage-slack: $(PNR_BUILD)/reports/stages.rpt
 
 # ----------------------------------------------------------------------------
 # Hand-off views
@@ -327,9 +344,9 @@ RUN_VIEW = PNR_VIEW_DIR=$(VIEW_DIR) $(1) $(PNR) $(2) > $(3) 2>&1 || { tail -n 30
 # pin of the port budgets, so a change there rewrites them. The stem is
 # the mode and the view corner.
 $(VIEW_DIR)/catamaran_enc.%.sdc: flow/view_sdc.tcl /opt/signoff/sdc.tcl $(VIEW_FINAL) \
-                                 constraints/catamaran_enc.func.sdc constraints/catamaran_enc.shift.sdc
+                                 $(PNR_SDC) $(PNR_SDC_SHIFT)
 	@mkdir -p $(@D)
-	$(call RUN_VIEW,PNR_VIEW_SOURCE_SDC=constraints/catamaran_enc.$(basename $*).sdc \
+	$(call RUN_VIEW,PNR_VIEW_SOURCE_SDC=$(call mode_sdc,$(basename $*)) \
 	    PNR_VIEW_CORNER=$(call view_session,$(subst .,,$(suffix $*))) PNR_VIEW_SDC=$@,flow/view_sdc.tcl,$(VIEW_DIR)/$*.sdc.log)
 
 $(VIEW_DIR)/catamaran_enc_%.model.sdc: $(VIEW_DIR)/catamaran_enc.func.%.sdc
@@ -385,7 +402,7 @@ view_sdc_check = rm -rf $(2) && mkdir -p $(2) && \
                 $(STA) -no_init -no_splash -threads $(PNR_THREADS) -exit checks/view_sdc_readback.tcl \
                 > $(2)/$$mode.$$corner.readback.log 2>&1; echo $$? > $(2)/$$mode.$$corner.readback.status; \
             for side in committed generated; do \
-                sdc=constraints/catamaran_enc.$$mode.sdc; \
+                sdc=$(PNR_SDC); test $$mode = func || sdc=$(PNR_SDC_SHIFT); \
                 test $$side = committed || sdc=$(1)/catamaran_enc.$$mode.$$view.sdc; \
                 stem=$(2)/$$mode.$$corner.$$side; \
                 PNR_CHECK_SDC=$$sdc PNR_CHECK_CORNER=$$corner PNR_CHECK_REPORT=$$stem.rpt \
@@ -409,7 +426,7 @@ include checks/targets.mk
 # Every stage is brought up to date through the GDS, ECO included. The
 # sign-off command then runs whole, and the project's own checks, the
 # hand-off views, the hold census, the port-slack report and the pictures
-# after it, whatever its verdict. Release 1.1 follows in the same way. The
+# after it, whatever its verdict. Releases 1.1 and 1.2 follow in the same way. The
 # command keeps a recipe line of its own, apart from $(MAKE), so that make
 # -n never starts it.
 SIGNOFF_CONFIG := signoff/catamaran_enc.toml
@@ -420,10 +437,12 @@ SIGNOFF_ARGS ?=
 
 signoff: $(FINAL_GDS) $(FINAL_DEF) $(PNR_BUILD)/final.v
 	@signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS); echo $$? > $(PNR_BUILD)/signoff.status
-	@$(MAKE) --no-print-directory check-floorplan check-scan check-reset-x check-targets \
-	    check-view-sdc test-view-sdc-check views hold-census port-slack image; echo $$? >> $(PNR_BUILD)/signoff.status
+	@$(MAKE) --no-print-directory check-floorplan CHECK_DEF=$(FINAL_DEF) check-scan check-reset-x \
+	    check-targets check-view-sdc test-view-sdc-check views hold-census port-slack stage-slack image; \
+	    echo $$? >> $(PNR_BUILD)/signoff.status
 	@$(MAKE) --no-print-directory signoff-eco; echo $$? >> $(PNR_BUILD)/signoff.status
+	@$(MAKE) --no-print-directory signoff-grade; echo $$? >> $(PNR_BUILD)/signoff.status
 	@command=$$(sed -n 1p $(PNR_BUILD)/signoff.status); checks=$$(sed -n 2p $(PNR_BUILD)/signoff.status); \
-	eco=$$(sed -n 3p $(PNR_BUILD)/signoff.status); \
-	echo "signoff: command exit $$command, own checks exit $$checks, release 1.1 exit $$eco"; \
-	test "$$command" = 0 && test "$$checks" = 0 && test "$$eco" = 0
+	eco=$$(sed -n 3p $(PNR_BUILD)/signoff.status); grade=$$(sed -n 4p $(PNR_BUILD)/signoff.status); \
+	echo "signoff: command exit $$command, own checks exit $$checks, release 1.1 exit $$eco, release 1.2 exit $$grade"; \
+	test "$$command" = 0 && test "$$checks" = 0 && test "$$eco" = 0 && test "$$grade" = 0

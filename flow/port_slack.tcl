@@ -14,7 +14,7 @@ read_timing_views $corner
 read_db $build_dir/final.odb
 read_spef $build_dir/final.spef
 set ::clock_tree_built 1
-read_sdc constraints/catamaran_enc.$mode.sdc
+read_sdc [dict get [list func $sdc_file shift $shift_sdc_file] $mode]
 set_propagated_clock [all_clocks]
 
 # Port groups of the interface specification, inputs by their paths into

@@ -23,6 +23,7 @@ set build_dir              [setting_from_env PNR_BUILD]
 set report_dir             $build_dir/reports
 set netlist_file           [setting_from_env PNR_NETLIST]
 set sdc_file               [setting_from_env PNR_SDC]
+set shift_sdc_file         [setting_from_env PNR_SDC_SHIFT constraints/catamaran_enc.shift.sdc]
 set tech_lef               [setting_from_env TECH_LEF]
 set tech_set_rc            [setting_from_env TECH_SET_RC]
 set tech_tracks            [setting_from_env TECH_TRACKS]
@@ -60,6 +61,10 @@ set repair_corners         {slow fast}
 
 set core_utilization       0.46
 set core_aspect            1.5
+
+# A speed grade keeps the outline of the release that it replaces, so it
+# gives the core width instead of deriving it from its own netlist.
+set fixed_core_width       {}
 set site_name              asap7sc7p5t
 set row_height             0.270
 set site_width             0.054
@@ -329,3 +334,13 @@ set image_resolution(routed) 0.25
 # functional constraints without their set_driving_cell lines: a driver on
 # the clock port would be counted into every arc of the model.
 set view_names             {slow ss typical tt fast ff}
+
+# ----------------------------------------------------------------------------
+# Speed grades
+# ----------------------------------------------------------------------------
+
+# A speed grade overrides the settings above from a file of its own, which
+# its layout stages name in PNR_SETTINGS_GRADE.
+if {[info exists ::env(PNR_SETTINGS_GRADE)] && $::env(PNR_SETTINGS_GRADE) ne ""} {
+    source $::env(PNR_SETTINGS_GRADE)
+}

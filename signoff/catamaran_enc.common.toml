@@ -1,6 +1,6 @@
 # ============================================================================
 # catamaran_enc.common.toml
-# Sign-off settings shared by releases 1.0 and 1.1
+# Sign-off settings shared by every release
 # ============================================================================
 
 # Seven-metal technology, written at build time by flow/trim_technology.tcl
@@ -9,15 +9,6 @@ lef = ["build/tech/asap7_tech_7m.lef",
        "$FLOW_HOME/platforms/asap7/lef/asap7sc7p5t_28_R_1x_220121a.lef",
        "$FLOW_HOME/platforms/asap7/lef/asap7sc7p5t_28_L_1x_220121a.lef",
        "$FLOW_HOME/platforms/asap7/lef/asap7sc7p5t_28_SL_1x_220121a.lef"]
-
-# Modes
-[[mode]]
-name = "func"
-sdc  = ["constraints/catamaran_enc.func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc  = ["constraints/catamaran_enc.shift.sdc"]
 
 # Macros
 [[macro]]

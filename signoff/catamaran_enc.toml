@@ -14,6 +14,15 @@ synth = "build/syn/catamaran_enc.v"
 def   = "build/pnr/final.def"
 gds   = "build/pnr/final.gds"
 
+# Modes
+[[mode]]
+name = "func"
+sdc  = ["constraints/catamaran_enc.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/catamaran_enc.shift.sdc"]
+
 # ----------------------------------------------------------------------------
 # Review faults
 # ----------------------------------------------------------------------------

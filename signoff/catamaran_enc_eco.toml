@@ -14,6 +14,15 @@ synth = "build/eco/syn/catamaran_enc.v"
 def   = "build/eco/pnr/final.def"
 gds   = "build/eco/pnr/final.gds"
 
+# Modes
+[[mode]]
+name = "func"
+sdc  = ["constraints/catamaran_enc.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/catamaran_enc.shift.sdc"]
+
 # ----------------------------------------------------------------------------
 # ECO targets
 # ----------------------------------------------------------------------------

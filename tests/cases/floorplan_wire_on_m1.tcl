@@ -6,6 +6,9 @@
 
 set block [ord::get_db_block]
 set net [[[$block findInst u_reset_sync.u_first] findITerm D] getNet]
+if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+}
 set wire [odb::dbWire_create $net]
 set encoder [odb::dbWireEncoder]
 $encoder begin $wire

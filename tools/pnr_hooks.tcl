@@ -16,3 +16,10 @@ proc tool_options {step} {
         }
     }
 }
+
+# Timing as sign-off reads it (signoff_timing in the settings). laypnr
+# times the inputs of a gate that share one net as switching together, which
+# made a gate with three tied inputs 14 ps slower than in sign-off.
+proc tool_timing {} {
+    set_joint_inputs 0
+}

@@ -4,6 +4,7 @@
 # ============================================================================
 
 source [file join [file dirname [info script]] settings.tcl]
+set flow_dir [file normalize [file dirname [info script]]]
 
 set_thread_count $thread_count
 file mkdir $build_dir $report_dir
@@ -11,6 +12,8 @@ file mkdir $build_dir $report_dir
 # Options that only the installed layout tool takes come from its hook file.
 proc tool_options {step} {
     return {}
+}
+proc tool_timing {} {
 }
 if {[info exists ::env(PNR_HOOKS)] && $::env(PNR_HOOKS) ne ""} {
     source $::env(PNR_HOOKS)
@@ -60,6 +63,9 @@ proc read_timing {} {
         set_propagated_clock [all_clocks]
     }
     set_timing_derate -cell_check -early $::sram_hold_check_derate [get_lib_cells */$::sram_master]
+    if {$::signoff_timing} {
+        tool_timing
+    }
     source $::tech_set_rc
     set_dont_use $::dont_use_cells
     set_dont_use $::slvt_cells
@@ -126,11 +132,19 @@ proc report_slvt_share {} {
 # Parasitics of the routed wires, written as the stage's SPEF and read back
 # for every corner
 proc extract_stage_parasitics {stage} {
-    foreach {layer ohms} $::via_resistance {
-        [[ord::get_db_tech] findLayer $layer] setResistance $ohms
+    if {$::signoff_timing} {
+        write_def $::build_dir/$stage.extract.def
+        exec env PNR_EXTRACT_DEF=$::build_dir/$stage.extract.def PNR_EXTRACT_SPEF=$::build_dir/$stage.spef \
+            $::openroad_command -no_init -no_splash -threads $::thread_count -exit \
+            [file join $::flow_dir extract.tcl] > $::build_dir/$stage.extract.log 2>@1
+        file delete $::build_dir/$stage.extract.def
+    } else {
+        foreach {layer ohms} $::via_resistance {
+            [[ord::get_db_tech] findLayer $layer] setResistance $ohms
+        }
+        extract_parasitics -ext_model_file $::extraction_rules
+        write_spef $::build_dir/$stage.spef
     }
-    extract_parasitics -ext_model_file $::extraction_rules
-    write_spef $::build_dir/$stage.spef
     if {[llength $::timing_corners] > 1} {
         foreach corner $::timing_corners {
             read_spef -corner $corner $::build_dir/$stage.spef

@@ -48,11 +48,12 @@ GRADE_MAKE = $(MAKE) --no-print-directory RTL_FILES="$(GRADE_RTL_FILES)" SDC_FUN
     SYN_DIR=$(GRADE_DIR)/syn EQ_DIR=$(GRADE_DIR)/eq \
     PNR_BUILD=$(GRADE_PNR) PNR_NETLIST=$(GRADE_DIR)/syn/$(TOP).v PNR_SDC=$(GRADE_SDC) \
     PNR_SETTINGS_GRADE=$(GRADE_SETTINGS) CHECKS_DIR=$(GRADE_DIR)/checks \
-    TARGETS_DIR=$(GRADE_DIR)/checks/targets VIEW_CHECK_DIR=$(GRADE_DIR)/checks/view_sdc
+    TARGETS_DIR=$(GRADE_DIR)/checks/targets VIEW_CHECK_DIR=$(GRADE_DIR)/checks/view_sdc \
+    CORRELATE_SIGNOFF=build/signoff/catamaran_enc_1250mhz
 
 GRADE_TARGETS := syn place dplace cts groute route eco final gds image views equivalence \
                  check-floorplan test-floorplan-check check-scan check-reset-x check-targets \
-                 check-view-sdc test-view-sdc-check hold-census port-slack stage-slack
+                 check-view-sdc test-view-sdc-check hold-census port-slack stage-slack correlation
 
 .PHONY: $(addprefix grade-,$(GRADE_TARGETS))
 

@@ -21,7 +21,7 @@ OPENROAD    ?= openroad
 PLACED_NETLIST := $(PNR_BUILD)/4_scan_stitch.v
 
 # Every stage script reads its paths from these.
-export PNR_BUILD PNR_NETLIST PNR_SDC PNR_SDC_SHIFT PNR_THREADS PNR_SETTINGS_GRADE
+export PNR_BUILD PNR_NETLIST PNR_SDC PNR_SDC_SHIFT PNR_THREADS PNR_SETTINGS_GRADE OPENROAD
 export TECH_LEF TECH_SET_RC TECH_TRACKS
 export CELL_LEFS CELL_LEFS_SLVT MACRO_LEF MACRO_LIB
 export LIBS_SS := $(LIBS_SS)
@@ -314,6 +314,26 @@ $(PNR_BUILD)/reports/stages.rpt: $(FINAL_DEF) flow/stage_slack.tcl $(PNR_SDC)
 	PNR_STAGE_REPORT=$@ $(PNR) flow/stage_slack.tcl > $(basename $@).log 2>&1 || { tail -n 30 $(basename $@).log; exit 1; }
 
 stage-slack: $(PNR_BUILD)/reports/stages.rpt
+
+# ----------------------------------------------------------------------------
+# Flow timer against sign-off
+# ----------------------------------------------------------------------------
+
+# The final layout's worst setup endpoints at SS and hold endpoints at FF in
+# the flow's own view, joined with sign-off's slacks of the same endpoints
+CORRELATE_SIGNOFF ?= build/signoff/catamaran_enc
+.PHONY: correlation
+
+$(PNR_BUILD)/reports/correlation.rpt: $(FINAL_DEF) flow/correlate.tcl flow/correlate.py \
+                                      $(CORRELATE_SIGNOFF)/timing/func/SS/sta.tsv $(CORRELATE_SIGNOFF)/timing/func/FF/sta.tsv
+	@mkdir -p $(@D)
+	PNR_CORRELATE_DB=$(PNR_BUILD)/final.odb PNR_CORRELATE_SPEF=$(PNR_BUILD)/final.spef \
+	    PNR_CORRELATE_OUT=$(PNR_BUILD)/reports/correlation.txt $(PNR) flow/correlate.tcl \
+	    > $(PNR_BUILD)/reports/correlation.log 2>&1 || { tail -n 30 $(PNR_BUILD)/reports/correlation.log; exit 1; }
+	python3 flow/correlate.py $(PNR_BUILD)/reports/correlation.txt $(CORRELATE_SIGNOFF)/timing/func/SS/sta.tsv \
+	    $(CORRELATE_SIGNOFF)/timing/func/FF/sta.tsv > $@.new && mv $@.new $@; status=$$?; tail -n 3 $@*; exit $$status
+
+correlation: $(PNR_BUILD)/reports/correlation.rpt
 
 # ----------------------------------------------------------------------------
 # Hand-off views

@@ -42,6 +42,13 @@ set extraction_rules       [setting_from_env RCX_RULES]
 # The extraction rules hold no via resistance, so the cut layers get the
 # kit's values per cut (ohm) before each extraction, as in sign-off.
 set via_resistance         {V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2}
+
+# Routed layouts may be timed as sign-off times them: extracted by OpenROAD
+# from the DEF, and with each input of a gate timed on its own. The layout
+# tool's extraction gave 13% more capacitance than sign-off's on the same
+# layout (run correlation-1). Releases 1.0 and 1.1 were made without it.
+set signoff_timing         0
+set openroad_command       [setting_from_env OPENROAD openroad]
 set thread_count           [setting_from_env PNR_THREADS 8]
 
 set power_net              VDD

@@ -4,8 +4,34 @@
 # ============================================================================
 
 # ----------------------------------------------------------------------------
+# Design and views
+# ----------------------------------------------------------------------------
+
+# The routed layout is extracted and timed as sign-off does (run
+# correlation-1).
+set signoff_timing         1
+
+# ----------------------------------------------------------------------------
 # Floorplan
 # ----------------------------------------------------------------------------
 
 # Core width of release 1.0, which gives its 852 rows and its die
 set fixed_core_width       153.036
+
+# ----------------------------------------------------------------------------
+# Repair after the tree
+# ----------------------------------------------------------------------------
+
+# Hold margin at FF in ps: 3 for the flow against sign-off, whose worst
+# difference on ports and scan inputs was 2.3 ps, and 5 that flat timing of
+# the chip may take from hold inside the block
+set hold_margin            8
+
+# ----------------------------------------------------------------------------
+# Global route
+# ----------------------------------------------------------------------------
+
+# The hold cells of the larger margin left one M4 edge in the band one track
+# over the adjusted capacity at 0.20, with free tracks on it and M4 at 20%
+# of its capacity.
+set route_adjustment       0.15

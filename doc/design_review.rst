@@ -200,3 +200,61 @@ The two layout faults are build steps that damage the ECO's final DEF:
 one exchanges the inputs of two fixup-register bits, and the other moves
 one released register by a site. Sign-off applies each to a copy, and the
 named check must fail on it.
+
+4. Findings on the release 1.2 plan
+===================================
+
+The plan of the 1.25 GHz speed grade (the Catamaran-ENC specification,
+section 15) was reviewed against the requirements, the interface
+specification and the sections of the release 1.0 plan that it cites, by
+working the port budgets, the same-cycle SRAM path, the fixup and aligner
+stages, hold with SLVT cells, the clock limits, power and IR drop through
+concrete cases on the grade's first layout (run grade-1). The port budget
+arithmetic, the output ports, the clock insertion delay, skew and slew,
+minimum pulse widths, the reset path, scan shift at 5 ns, the SLVT share,
+the outline and the latency held. The findings and their disposition are
+given in the following table.
+
+====  ================================================  ========  ==========================================  ==========================================
+ID    Failing case                                      Severity  Fix                                         Covered by
+====  ================================================  ========  ==========================================  ==========================================
+G1    ``hdr_ready`` into a holding-queue gate enable    serious   Section 15.2 derives each port budget as    grade sign-off ``slack``,
+      has about 163 ps inside the block, not 370 ps.              checked: the gate's setup and its clock     ``fault_G1_header_input_budget.patch``
+      The gate's clock pin arrives about 117 ps                   lead come off the inside part. The path
+      before the registers' mean and its enable setup             is the grade's tightest port path, and
+      is 53.5 ps at SS. A deparser that keeps 500 ps              the neighbour's budget stays 400 ps.
+      of its cycle, which the plan allowed, makes the
+      enable miss setup.
+G2    Section 6.4 leaves no hold margin for the 4 to    serious   The grade repairs hold to 8 ps at FF: 3 ps  grade sign-off ``goals`` (hold at least
+      6 ps that flat timing of the chip can take,                 for the flow against sign-off and 5 ps for  5 ps), ``fault_G2_hold_margin_of_``
+      relying on +8.0 ps in sign-off. The grade ended             the chip. A goal of the grade's             ``release_1.0.patch``
+      at +1.2 ps in the layout tool, and seven                    configuration holds sign-off's hold at FF
+      endpoints at FF lie below 6 ps, four of which a             to 5 ps in every mode.
+      5 ps loss makes negative.
+G3    The same-cycle budget leaves out the derate of    minor     Section 15.3 gives 475 ps, the row leads    run grade-2
+      the SRAM's setup (55 ps, so 475 ps and not                  as built and the hold cell, and marks the
+      480 ps). The quoted 357 ps holds a hold cell of             slack as an estimate with the kit's SS to
+      107 ps that is surplus once routed, the row                 TT ratio.
+      leads differ from 15 ps, and the figure is not
+      marked as an estimate.
+G4    The edge table came from a report 4 ps better     minor     The edge table gives sign-off's figures of  run grade-2
+      than the final stage's, and the inside budgets              the final layout, and section 15.2 the
+      left out the capture setup and the OCV.                     budgets as checked.
+G5    The plan kept unneeded SLVT cells because a swap  minor     Section 15.5 gives leakage as the only      own SLVT check
+      would move hold, but a slower cell can only                 gain of a swap and the count as too small
+      raise hold at FF.                                           to pay for it.
+G6    Power was scaled from release 1.1, not measured,  minor     Sign-off measures power and IR drop on the  grade sign-off ``power``, ``ir``
+      and not marked as an estimate. The bench's                  grade's layout with the bench at 800 ps;
+      period is not stated.                                       section 15.7 marks them as estimates.
+G7    The interface specification gives ``clk`` as      minor     The interface specification and the         none (documents)
+      1.0 GHz only, and the neighbours' budgets at the            integration notes give the grade, its
+      grade and the channel delay are not stated.                 clock and the neighbours' budgets.
+G8    The grade starts at 47% utilization against the   minor     Section 15.8 states that the outline of     own floorplan check, sign-off ``goals``
+      46% of the requirements, with no rule for the               release 1.0 governs and that the die-area
+      check.                                                      goal holds.
+====  ================================================  ========  ==========================================  ==========================================
+
+The first fault raises the header input delay to 500 ps in a copy of the
+grade's functional constraints, and the second sets the grade's hold margin
+back to 1 ps and rebuilds its layout. Sign-off applies each to a copy, and
+the named check must fail on it.

@@ -22,9 +22,25 @@ same descriptor stream and are answered in order on the output stream.
 Everything below is seen at the ports. Internal timing is given in the
 Catamaran-ENC specification.
 
-This specification covers releases 1.0 and 1.1, which have the same ports,
-timing and formats. Release 1.1 adds one field, the outer IPv6 flow label
-of section 6.2, and differs from release 1.0 in nothing else.
+This specification covers releases 1.0, 1.1 and 1.2, which have the same
+ports and formats. Release 1.1 adds one field, the outer IPv6 flow label of
+section 6.2, and differs from release 1.0 in nothing else. Release 1.2 is
+the speed grade of release 1.1 at 1.25 GHz. It has the function, latency
+and throughput of release 1.1, and its port timing is scaled to its period
+as given in the following table.
+
+=========  ===========  ==========================  ==========================
+Release    ``clk``      ``desc_*`` budget outside   ``hdr_*`` budget outside
+=========  ===========  ==========================  ==========================
+1.0, 1.1   1.0 GHz      400 ps                      500 ps
+1.2        1.25 GHz     320 ps                      400 ps
+=========  ===========  ==========================  ==========================
+
+A budget is the part of the cycle that the neighbour and the wire to it may
+take, counted from the mean clock arrival at the block's registers, on
+inputs and outputs alike. The header budget of release 1.2 must also cover
+the wire across the channel to the deparser, which does not scale with the
+clock. In every release ``scan_clk`` runs at 200 MHz with 2.0 ns budgets.
 
 2. Ports
 ========
@@ -36,7 +52,7 @@ The ports are listed in the following table. All inputs and outputs except
 ===============  ====  =====  =====================================================
 Port             Dir   Width  Description
 ===============  ====  =====  =====================================================
-``clk``          in    1      Core clock, 1.0 GHz
+``clk``          in    1      Core clock, 1.0 GHz (1.25 GHz in release 1.2)
 ``rst_n``        in    1      Asynchronous reset request, active low (section 7)
 ``desc_valid``   in    1      Descriptor valid
 ``desc_data``    in    128    Descriptor (section 3)
@@ -343,7 +359,8 @@ The TTL sent is the incoming TTL minus 1. The SI is sent as received.
 ``rst_n`` is synchronized to ``clk`` inside the block. The internal reset
 asserts at the second or third rising edge of ``clk`` after ``rst_n`` falls
 and ends at the second or third rising edge after ``rst_n`` rises. ``rst_n``
-must stay low for at least 3 cycles of ``clk``. Assertion and release take
+must stay low for at least 3 cycles of ``clk`` (3.0 ns, or 2.4 ns in
+release 1.2). Assertion and release take
 the same number of edges, because one synchronizer serves both. A shorter pulse that the
 synchronizer samples low at one edge still gives one cycle of internal reset,
 which has the full effect described below.

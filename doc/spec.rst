@@ -19,7 +19,8 @@ end-justified, to the egress deparser on a 1,024-bit bus. Table writes and
 read-backs travel in the descriptor stream and are answered in order on the
 output stream. The chip carries eight instances, one for each pipeline.
 
-The core clock ``clk`` runs at 1.0 GHz at the SS corner (0.63 V, 100 C),
+The core clock ``clk`` runs at 1.0 GHz (1.25 GHz in the speed grade of
+section 15) at the SS corner (0.63 V, 100 C),
 and hold is also met at the FF corner. One header per cycle then carries the
 smallest NSH frame (80 bytes, plus 20 bytes of preamble and gap, or 800
 bits) at 800 Gb/s. A descriptor must reach the output within 10 cycles when
@@ -1021,3 +1022,188 @@ over random flow hashes, a hash whose label folds to 0, a VLAN-tagged
 template (*L* = 18) and a template whose own label is not 0, and that checks
 types 0, 2 and 4 and read-backs unchanged. The other runs check the label
 wherever their traffic carries types 1 and 3.
+
+15. Release 1.2, the 1.25 GHz speed grade
+=========================================
+
+15.1 Grade
+----------
+
+A pipeline of 1 Tb/s needs 1.25 G headers per second for the smallest NSH
+frame of 800 bits, so at one header per cycle it needs a core clock of
+1.25 GHz. Release 1.2 is that speed grade. It has the function of release
+1.1, flow label included, and is implemented anew from synthesis at a
+period of 800 ps. The outline, pins, pin order, bump openings and power
+grid are those of release 1.0, so that the block drops into the same slot
+of the chip. The latency stays 7 cycles and the throughput one header per
+cycle, and the testbench of release 1.1 runs at the grade's period.
+
+The grade is built from the patched copy of release 1.1 under
+``build/grade/src``, with the functional constraints of its own clock and
+budgets, and with a settings file that overrides the release's settings
+where the grade differs. The layout scripts are those of release 1.0. The
+grade has its own sign-off configuration, which includes the locked limits
+of the grade.
+
+15.2 Clocks and port budgets
+----------------------------
+
+The clocks and the port budgets of the grade are given in the following
+table. Both neighbours are built at the same grade and keep their share of
+the cycle, 40% on the descriptor interface and 50% on the header
+interface. The budgets count from the mean clock arrival at the registers.
+
+============  ======  ============  ============  =====
+Ports         Mode    Period        Budget        Load
+============  ======  ============  ============  =====
+``clk``       func    800 ps        n/a           n/a
+``scan_clk``  shift   5.0 ns        n/a           n/a
+``desc_*``    func    n/a           320 ps        4 fF
+``hdr_*``     func    n/a           400 ps        10 fF
+every port    shift   n/a           2.0 ns        10 fF
+============  ======  ============  ============  =====
+
+The part of a port path inside the block is the period less the budget,
+the 30 ps of setup uncertainty, the capture's setup and the lead of the
+capturing clock pin over the mean arrival, with 5% OCV on the rest. For
+the descriptor inputs into the ingress register this leaves about 370 ps
+(800 - 320 - 30 - 31 ps of setup - 50 ps of OCV and lead). The tightest
+port path is ``hdr_ready`` into the enables of the holding-queue clock
+gates. A gate's clock pin sits above its register leaves and arrives about
+117 ps before the mean, and the gate's enable setup is 53.5 ps at SS, so
+
+    800 - 400 - 30 - 53.5 - 117 = about 200 ps,
+
+of which the OCV of the unshared clock branches takes about 35 ps more.
+The path is a flip-flop's worth of logic and the wire from the east edge,
+and it has the least slack of the block's inside paths (section 15.4).
+``rst_n`` is bounded to one period (800 ps) into the first synchronizer
+stage.
+
+15.3 Same-cycle SRAM address path
+---------------------------------
+
+The path of section 3.2 starts at a next-hop bank's clock pin and ends at
+the address pins of the template banks. With the typical view's 218 ps
+clock to output and 50 ps setup, both raised by the 10% derate of section
+9, the budget of the bank select, the wire and the address multiplexer is
+
+    800 - 30 - 240 - 55 = 475 ps.
+
+The two macro rows are not led by the same amount. In run grade-2 the
+tree led them by 24.0 and 15.2 ps at SS against the target of 15 ps, so
+the launching and the capturing row can differ by about 9 ps.
+The address net also carries two delay cells (170 ps at SS), because the
+stage 1 register's branch of the address multiplexer must meet the SRAM's
+55 ps hold check plus the hold margin, and the repair places them after
+the multiplexer. Sign-off gives the worst instance (``nexthop_bank3``
+read data to ``template_bank1`` address) 69.1 ps of slack. The figure
+rests on the typical-only view. If the macro were as much slower at SS as
+the kit's cells (1.41 times their typical delay), it would take about 82 ps
+more than the derate allows, and the path would miss by about 13 ps. This
+is a risk of the estimate, not a figure of the layout.
+
+15.4 Edge table at 800 ps
+-------------------------
+
+Every edge of the table in section 3.1 was timed at SS on the final layout
+of run grade-2, with the layout tool's timer on OpenROAD's extraction
+under the grade's functional constraints and ``scan_en`` at 0, as sign-off
+loads them. The worst setup slack into each edge is given in the following
+table. This timer agrees with sign-off within 4 ps on these paths (run
+correlation-1).
+
+====  ========================================  =========  =========  ========================================
+Edge  Endpoints                                 Count      WNS (ps)   Worst path
+====  ========================================  =========  =========  ========================================
+0     ingress register, skid buffer             932        +29.6      ``desc_data`` into the ingress tag
+1     next-hop SRAM inputs                      552        +146.9     ingress valid to the bank address
+1     stage 1                                   362        +184.1     tag to the bank-select copies
+2     template SRAM inputs                      690        +68.2      next-hop read data to the address
+2     stage 2                                   514        +139.3     inner length plus 8
+3     stage 3, template bytes                   1,723      +95.6      control-byte decode
+4     merge register                            1,545      +44.0      inner length into the tail
+5     fixup register                            1,333      +48.0      checksum sum into the header
+6     aligner register A                        1,584      +185.3     valid bit
+7     holding queue                             4,001      +50.2      ``hdr_ready`` to an entry's gate
+n/a   output ports                              667        +87.4      holding-queue entry to ``hdr_data``
+====  ========================================  =========  =========  ========================================
+
+The descriptor inputs, the merge and fixup stages and the holding-queue
+enables are the tightest edges. Each keeps its logic of release 1.1, since
+each met the period without a change of the RTL.
+
+15.5 Threshold voltages
+-----------------------
+
+Synthesis maps to RVT and LVT cells as in section 8. At 800 ps the
+synthesized netlist of the patched copy has 24,420 cells, 1,842 of them
+LVT, and meets the period on the synthesis estimate with 5 ps to spare.
+SLVT cells are again used only by setup repair after placement and the
+clock tree. Run grade-2 ended with 310 SLVT cells of 29,444 (1.1%), against
+the limit of 35%. A swap back to RVT would only save leakage, since it
+slows the cell and can only raise hold. At 1.1% of the cells that saving
+is too small to pay for another round on the routed layout, so the SLVT
+cells stay as repair placed them.
+
+15.6 Hold
+---------
+
+Hold is repaired at FF with RVT and LVT buffers and the kit's delay cells.
+The grade keeps 5 ps of hold for flat timing of the chip, which can read
+hold inside an ASAP7 block 4 to 6 ps worse than the block alone (the
+sign-off command's notes on closing, ASAP7 at 20,000 cells and more).
+Release 1.0 set no margin for it and relied on its +8.0 ps in sign-off.
+The grade's margin is given in the following table.
+
+=================  ======  ==========================================================
+Part               Margin  Measured
+=================  ======  ==========================================================
+Flow to sign-off   3 ps    The flow read hold up to 2.3 ps better than sign-off on
+                           ports (run correlation-1), and a scan input 2.2 ps better
+                           in its functional view than sign-off in ``shift`` (run
+                           grade-1).
+Block to chip      5 ps    The notes' 4 to 6 ps, rounded to the middle and up.
+=================  ======  ==========================================================
+
+The routed layout is repaired to 8 ps, and the stages before detailed
+routing to 13 ps with the routing part of section 6.4. A goal of the
+grade's sign-off configuration holds the worst hold slack at FF, over both
+modes, to 5 ps. The larger margin takes 2,058 hold cells in run grade-2,
+against 1,464 in release 1.0. Three quarters of them (1,559) serve scan
+stitches, which have the whole period of setup slack.
+SLVT cells on a path shorten its early arrival, and the repair at FF sees
+them as placed.
+
+15.7 Power and IR drop
+----------------------
+
+Each SRAM is counted at 5 mW, the 4 mW of section 9 scaled with the clock.
+Scaled from release 1.1 (79.99 mW at 1.0 GHz, of which 62.13 mW in the
+SRAMs with 36 mW added, and 1.17 mW of leakage), the grade would use about
+100 mW and drop about 1.8% on the grid of section 11, within the limit of
+3%. Sign-off measures both on the grade's routed layout, with the bench's
+workload run at 800 ps, and the figures of run release-1.2 are those of
+record. Both rest on the typical-only SRAM view and are estimates.
+
+15.8 Floorplan and clock tree
+-----------------------------
+
+The outline of release 1.0 governs the grade. Its settings give the core
+width of 153.036 um instead of deriving it from the netlist, which yields
+the same 852 rows, the same die of 155.952 x 234.360 um (36,548.9 um2,
+within the goal of 36,600 um2), the same macro rows and channels, the same
+bump openings and the same grid. The larger netlist fills the core to 47%
+at the floorplan, against the 46% from which release 1.0 derived its
+outline. The floorplan check holds the setting of 46%, which the outline
+was sized by, and the die-area goal holds the outline.
+
+Macro placement, placement density and the clock tree keep the values of
+release 1.0, because run grade-1 met the period with them. The routed
+layout is extracted and timed as sign-off does it (run correlation-1), and
+the global router holds back 0.15 of each layer's capacity instead of
+0.20, because the added hold cells left one M4 edge in the band one track
+over the adjusted capacity, with free tracks on it and M4 at 20% of its
+capacity. In run grade-2 the tree had a latest arrival of 307.2 ps at SS
+and 189.6 ps at FF, with spreads of 35.5 and 25.4 ps, within the limits of
+section 6.3.

@@ -5,6 +5,8 @@
 # ============================================================================
 """Write the worst setup paths at SS and hold paths at FF of each mode.
 
+With --every-corner, both checks of each mode at SS, TT and FF.
+
 Reads MODE/CORNER/setup.rpt and hold.rpt under a sign-off timing folder and
 prints start point, end point and slack in ps of the worst paths of each
 report, over all of its path groups. Fails when a report is missing or a path has no slack line.
@@ -41,10 +43,14 @@ def paths(report):
 
 
 def main():
-    if len(sys.argv) != 2:
-        sys.exit("usage: worst_paths.py SIGNOFF_TIMING_DIR")
+    if len(sys.argv) not in (2, 3) or (len(sys.argv) == 3 and sys.argv[2] != "--every-corner"):
+        sys.exit("usage: worst_paths.py SIGNOFF_TIMING_DIR [--every-corner]")
     root = Path(sys.argv[1])
-    for mode, corner, check in REPORTS:
+    reports = REPORTS
+    if len(sys.argv) == 3:
+        reports = [(mode, corner, check) for mode in ("func", "shift") for corner in ("SS", "TT", "FF")
+                   for check in ("setup", "hold")]
+    for mode, corner, check in reports:
         report = root / mode / corner / f"{check}.rpt"
         if not report.is_file():
             sys.exit(f"worst_paths: missing {report}")

@@ -22,3 +22,28 @@ sdc  = ["constraints/catamaran_enc_1250mhz.func.sdc"]
 [[mode]]
 name = "shift"
 sdc  = ["constraints/catamaran_enc.shift.sdc"]
+
+# ----------------------------------------------------------------------------
+# Grade targets
+# ----------------------------------------------------------------------------
+
+# Hold at FF keeps 5 ps for flat timing of the chip, derived in the
+# Catamaran-ENC specification, section 15.6
+[[goal]]
+figure = "hold_slack_ns"
+min    = 0.005
+
+# ----------------------------------------------------------------------------
+# Review faults
+# ----------------------------------------------------------------------------
+
+# Each fault puts a serious finding of the grade's review back, and the
+# check that the review names must fail.
+[[fault]]
+patch = "tests/cases/fault_G1_header_input_budget.patch"
+fails = "slack"
+
+[[fault]]
+patch = "tests/cases/fault_G2_hold_margin_of_release_1.0.patch"
+build = "make grade-gds"
+fails = "goals"

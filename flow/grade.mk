@@ -83,7 +83,30 @@ GRADE_FINAL_DEF      := $(GRADE_PNR)/final.def
 
 .PHONY: grade-checks signoff-grade
 
-grade-checks: grade-gds
+# The final layout keeps the 5 ps of hold that flat timing of the chip may
+# take, in the flow's final view, which reads hold within 2 ps of sign-off
+# (run correlation-1).
+GRADE_HOLD_FLOOR := 5.0
+.PHONY: check-grade-hold
+
+check-grade-hold: grade-final
+	python3 checks/check_hold_floor.py --log $(GRADE_PNR)/12_final.log --floor $(GRADE_HOLD_FLOOR)
+
+# The check must fail on the final log with the worst hold just under the
+# floor, and on a missing log.
+.PHONY: test-grade-hold-check
+
+test-grade-hold-check: grade-final
+	@mkdir -p $(GRADE_DIR)/checks
+	@sed -E 's/^(12_final: .*worst hold )-?[0-9.]+ ps$$/\14.9 ps/' $(GRADE_PNR)/12_final.log > $(GRADE_DIR)/checks/hold_under_floor.log
+	@for log in $(GRADE_DIR)/checks/hold_under_floor.log $(GRADE_DIR)/checks/missing.log; do \
+	    if python3 checks/check_hold_floor.py --log $$log --floor $(GRADE_HOLD_FLOOR) > $$log.out 2>&1; then \
+	        echo "FAIL: the hold check passed $$log"; exit 1; \
+	    fi; \
+	    echo "PASS: the hold check fails on $$log: $$(tail -n 1 $$log.out)"; \
+	done
+
+grade-checks: grade-gds check-grade-hold test-grade-hold-check
 	@$(GRADE_MAKE) check-floorplan test-floorplan-check CHECK_DEF=$(GRADE_FINAL_DEF) \
 	    CHECK_CASES=tests/cases/floorplan_wire_on_m1.tcl
 	@$(GRADE_MAKE) check-scan check-targets check-view-sdc test-view-sdc-check views hold-census port-slack \

@@ -157,20 +157,22 @@ proc split_by_place {sinks} {
                    [split_by_place [lrange $sorted $half end]]]
 }
 
-# The placer may have buffered the clock gates' SE pins; those buffers go,
-# and their loads join the scan flops' SE pins on the new tree.
-proc collect_enable_sinks {net} {
+# The placer may have buffered the clock gates' SE pins, with buffers or
+# pairs of inverters; those cells go, and their loads join the scan flops'
+# SE pins on the new tree.
+proc collect_enable_sinks {net {inverted 0}} {
     set sinks {}
     foreach iterm [$net getITerms] {
         if {![$iterm isInputSignal]} {
             continue
         }
         set inst [$iterm getInst]
-        if {[[$iterm getMTerm] getName] eq "SE"} {
+        set master [[$inst getMaster] getName]
+        if {[[$iterm getMTerm] getName] eq "SE" && !$inverted} {
             lappend sinks $iterm
-        } elseif {[[$inst getMaster] getName] in $::buffer_masters} {
+        } elseif {$master in $::buffer_masters || $master in $::inverter_masters} {
             set output [[$inst findITerm Y] getNet]
-            lappend sinks {*}[collect_enable_sinks $output]
+            lappend sinks {*}[collect_enable_sinks $output [expr {$inverted ^ ($master in $::inverter_masters)}]]
             odb::dbInst_destroy $inst
             odb::dbNet_destroy $output
         } else {
@@ -180,7 +182,8 @@ proc collect_enable_sinks {net} {
     return $sinks
 }
 
-set buffer_masters [lmap cell [get_lib_cells */BUF*] {get_name $cell}]
+set buffer_masters   [lmap cell [get_lib_cells */BUF*] {get_name $cell}]
+set inverter_masters [lmap cell [get_lib_cells */INV*] {get_name $cell}]
 set scan_enable [[block] findNet $scan_enable_port]
 set enable_pins [collect_enable_sinks $scan_enable]
 foreach entry $flops {

@@ -19,6 +19,14 @@ set signoff_timing         1
 set fixed_core_width       153.036
 
 # ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+
+# The fixup stage's eight-input select cells packed one gcell in the band
+# at (92, 99) um past the router's capacity at 0.55, with either hold margin.
+set place_density          0.50
+
+# ----------------------------------------------------------------------------
 # Repair after the tree
 # ----------------------------------------------------------------------------
 
@@ -26,12 +34,3 @@ set fixed_core_width       153.036
 # difference on ports and scan inputs was 2.3 ps, and 5 that flat timing of
 # the chip may take from hold inside the block
 set hold_margin            8
-
-# ----------------------------------------------------------------------------
-# Global route
-# ----------------------------------------------------------------------------
-
-# The hold cells of the larger margin left one M4 edge in the band one track
-# over the adjusted capacity at 0.20, with free tracks on it and M4 at 20%
-# of its capacity.
-set route_adjustment       0.15

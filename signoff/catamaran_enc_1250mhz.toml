@@ -28,7 +28,8 @@ sdc  = ["constraints/catamaran_enc.shift.sdc"]
 # ----------------------------------------------------------------------------
 
 # Hold at FF keeps 5 ps for flat timing of the chip, derived in the
-# Catamaran-ENC specification, section 15.6
+# Catamaran-ENC specification, section 15.6. The own check
+# check-grade-hold holds the flow's final view to the same floor.
 [[goal]]
 figure = "hold_slack_ns"
 min    = 0.005
@@ -37,13 +38,10 @@ min    = 0.005
 # Review faults
 # ----------------------------------------------------------------------------
 
-# Each fault puts a serious finding of the grade's review back, and the
-# check that the review names must fail.
+# The fault puts a serious finding of the grade's review back, and the
+# check that the review names must fail. Finding G2 has no fault here: the
+# goals check takes none, and the own hold check's bad input is in
+# grade-checks (the design review, section 4).
 [[fault]]
 patch = "tests/cases/fault_G1_header_input_budget.patch"
 fails = "slack"
-
-[[fault]]
-patch = "tests/cases/fault_G2_hold_margin_of_release_1.0.patch"
-build = "make grade-gds"
-fails = "goals"

@@ -226,20 +226,20 @@ G1    ``hdr_ready`` into a holding-queue gate enable    serious   Section 15.2 d
       of its cycle, which the plan allowed, makes the
       enable miss setup.
 G2    Section 6.4 leaves no hold margin for the 4 to    serious   The grade repairs hold to 8 ps at FF: 3 ps  grade sign-off ``goals`` (hold at least
-      6 ps that flat timing of the chip can take,                 for the flow against sign-off and 5 ps for  5 ps), ``fault_G2_hold_margin_of_``
-      relying on +8.0 ps in sign-off. The grade ended             the chip. A goal of the grade's             ``release_1.0.patch``
-      at +1.2 ps in the layout tool, and seven                    configuration holds sign-off's hold at FF
-      endpoints at FF lie below 6 ps, four of which a             to 5 ps in every mode.
-      5 ps loss makes negative.
-G3    The same-cycle budget leaves out the derate of    minor     Section 15.3 gives 475 ps, the row leads    run grade-2
+      6 ps that flat timing of the chip can take,                 for the flow against sign-off and 5 ps for  5 ps), own check ``check-grade-hold``
+      relying on +8.0 ps in sign-off. The grade ended             the chip. A goal of the grade's             and its bad inputs
+      at +1.2 ps in the layout tool, and seven                    configuration holds sign-off's hold at FF   (``test-grade-hold-check``), no planted
+      endpoints at FF lie below 6 ps, four of which a             to 5 ps in every mode, and an own check     fault (see below)
+      5 ps loss makes negative.                                   the flow's final view.
+G3    The same-cycle budget leaves out the derate of    minor     Section 15.3 gives 475 ps, the row leads    run grade-3
       the SRAM's setup (55 ps, so 475 ps and not                  as built and the hold cell, and marks the
       480 ps). The quoted 357 ps holds a hold cell of             slack as an estimate with the kit's SS to
       107 ps that is surplus once routed, the row                 TT ratio.
       leads differ from 15 ps, and the figure is not
       marked as an estimate.
-G4    The edge table came from a report 4 ps better     minor     The edge table gives sign-off's figures of  run grade-2
-      than the final stage's, and the inside budgets              the final layout, and section 15.2 the
-      left out the capture setup and the OCV.                     budgets as checked.
+G4    The edge table came from a report 4 ps better     minor     The edge table gives the correlated         run grade-3
+      than the final stage's, and the inside budgets              timer's figures of the final layout, and
+      left out the capture setup and the OCV.                     section 15.2 the budgets as checked.
 G5    The plan kept unneeded SLVT cells because a swap  minor     Section 15.5 gives leakage as the only      own SLVT check
       would move hold, but a slower cell can only                 gain of a swap and the count as too small
       raise hold at FF.                                           to pay for it.
@@ -254,7 +254,11 @@ G8    The grade starts at 47% utilization against the   minor     Section 15.8 s
       check.                                                      goal holds.
 ====  ================================================  ========  ==========================================  ==========================================
 
-The first fault raises the header input delay to 500 ps in a copy of the
-grade's functional constraints, and the second sets the grade's hold margin
-back to 1 ps and rebuilds its layout. Sign-off applies each to a copy, and
-the named check must fail on it.
+The fault of G1 raises the header input delay to 500 ps in a copy of the
+grade's functional constraints. Sign-off applies it to a copy, and the
+slack check must fail on it. G2 has no planted fault. Sign-off's goals
+check, which holds the 5 ps, takes no fault, and a copy with the hold
+margin set back to 1 ps still ended at 8.7 ps in the flow's final view,
+because routing added hold slack (run grade-3), so it fails no check. The
+own check ``check-grade-hold`` is seen to fail on a final log whose worst
+hold lies under the floor and on a missing log.

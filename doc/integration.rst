@@ -504,3 +504,78 @@ The port budgets and the clock pin are those of release 1.0, so the chip's
 constraints stand. The latest clock arrivals lie on the leaves that the
 new flip-flops joined, and the port registers lie within 14.0 ps of
 the mean arrival (sign-off's port skew, at most 50 ps).
+
+10. Release 1.2
+===============
+
+10.1 What changes for the neighbours
+------------------------------------
+
+Release 1.2 is the speed grade of release 1.1 at 1.25 GHz, implemented
+anew from synthesis (the Catamaran-ENC specification, section 15). For the
+chip the following hold:
+
+* The abstract (LEF) and the pins are those of release 1.1, line for line,
+  which are those of release 1.0 (``make check-grade-views``). The pin
+  order files of section 8.5 serve every release.
+* The outline, the bump openings and the power grid are those of release
+  1.0. The bump feed points of ``signoff/catamaran_enc.bumps.toml`` serve
+  every release.
+* ``clk`` runs at 800 ps. The port budgets, counted from the mean clock
+  arrival at the block's registers, are 320 ps on ``desc_*`` and 400 ps on
+  ``hdr_*``, inputs and outputs alike, which the neighbours and the wires
+  to them must meet. The header budget covers the wire across the channel
+  to the deparser. Shift mode is unchanged (5.0 ns, 2.0 ns budgets).
+* Every cell and the clock tree are new, so the Liberty models, netlist,
+  SPEF, SDCs and scan-chain view must be taken from release 1.2
+  (``make grade-views``, in ``build/grade/pnr/views``). The scan chains
+  hold 374 and 375 flip-flops, as in release 1.1.
+* Hold inside the block keeps at least 5 ps at FF in sign-off, for flat
+  timing of the chip.
+
+10.2 Figures of release 1.2
+---------------------------
+
+The clock arrival and the port slack of release 1.2 are given in the
+following tables, from the layout of run grade-3, which run release-1.2
+rebuilds. They are the layout tool's figures from ``make grade-port-slack``
+(its timer on OpenROAD's extraction, one corner a session, committed
+constraints). Sign-off's own figures of the same layout are in the record
+of run release-1.2.
+
+======  ===========================  ===============
+Corner  Least / mean / largest       Limit
+        (spread)
+======  ===========================  ===============
+SS      269.3 / 289.6 / 297.5 ps     350 ps, 80 ps
+        (28.2 ps)
+TT      199.0 / 218.2 / 225.1 ps     350 ps, 80 ps
+        (26.0 ps)
+FF      159.4 / 178.4 / 186.5 ps     350 ps, 80 ps
+        (27.1 ps)
+======  ===========================  ===============
+
+The worst slack of each port group is given in the following table, in ps.
+
+================  ===============  ===============  =================  =================
+Port group        func SS          func FF          shift SS           shift FF
+                  setup / hold     setup / hold     setup / hold       setup / hold
+================  ===============  ===============  =================  =================
+``desc_valid``,   51.9 / 40.4      232.2 / 14.8     2,573.0 / 41.5     2,753.8 / 16.5
+``desc_data``
+``desc_ready``    167.9 / 139.2    302.0 / 60.9     2,666.5 / 158.6    2,813.7 / 69.4
+``hdr_ready``     61.4 / 62.4      187.2 / 28.3     2,662.5 / 58.3     2,788.8 / 27.6
+``hdr_valid``,    85.3 / 111.8     218.4 / 48.9     2,685.3 / 111.8    2,818.4 / 48.9
+``hdr_kind``,
+``hdr_bytes``,
+``hdr_data``
+``scan_in``       cut              cut              2,712.2 / 64.2     2,846.7 / 23.2
+``scan_out``      cut              cut              2,550.0 / 157.5    2,771.2 / 69.7
+================  ===============  ===============  =================  =================
+
+The setup figures of the input groups lie within 4 ps of sign-off's, and
+those of the output groups are pessimistic, because the two timers treat
+the reference pin of an output delay differently (run correlation-1,
+sections 4 and 5). On the layout of run grade-2 this report read the
+descriptor inputs' hold at FF 5.8 ps below sign-off's (+4.5 against
++10.3 ps).

@@ -1090,24 +1090,24 @@ clock to output and 50 ps setup, both raised by the 10% derate of section
 
     800 - 30 - 240 - 55 = 475 ps.
 
-The two macro rows are not led by the same amount. In run grade-2 the
-tree led them by 24.0 and 15.2 ps at SS against the target of 15 ps, so
-the launching and the capturing row can differ by about 9 ps.
-The address net also carries two delay cells (170 ps at SS), because the
-stage 1 register's branch of the address multiplexer must meet the SRAM's
-55 ps hold check plus the hold margin, and the repair places them after
-the multiplexer. Sign-off gives the worst instance (``nexthop_bank3``
-read data to ``template_bank1`` address) 69.1 ps of slack. The figure
-rests on the typical-only view. If the macro were as much slower at SS as
-the kit's cells (1.41 times their typical delay), it would take about 82 ps
-more than the derate allows, and the path would miss by about 13 ps. This
-is a risk of the estimate, not a figure of the layout.
+The two macro rows need not be led by the same amount. In run grade-3
+the tree led them by 13.7 and 14.5 ps at SS against the target of 15 ps.
+The address net can also carry delay cells, because the stage 1
+register's branch of the address multiplexer must meet the SRAM's 55 ps
+hold check plus the hold margin, and the repair places them after the
+multiplexer. In run grade-2 two such cells took 170 ps of the path at SS.
+In run grade-3 the worst instance (``nexthop_bank3`` read data to
+``template_bank1`` address) has 110.9 ps of slack in the layout tool's
+timer. The figure rests on the typical-only view. If the macro were as
+much slower at SS as the kit's cells (1.41 times their typical delay), it
+would take about 82 ps more than the derate allows. This is a risk of the
+estimate, not a figure of the layout.
 
 15.4 Edge table at 800 ps
 -------------------------
 
 Every edge of the table in section 3.1 was timed at SS on the final layout
-of run grade-2, with the layout tool's timer on OpenROAD's extraction
+of run grade-3, with the layout tool's timer on OpenROAD's extraction
 under the grade's functional constraints and ``scan_en`` at 0, as sign-off
 loads them. The worst setup slack into each edge is given in the following
 table. This timer agrees with sign-off within 4 ps on these paths (run
@@ -1116,17 +1116,17 @@ correlation-1).
 ====  ========================================  =========  =========  ========================================
 Edge  Endpoints                                 Count      WNS (ps)   Worst path
 ====  ========================================  =========  =========  ========================================
-0     ingress register, skid buffer             932        +29.6      ``desc_data`` into the ingress tag
-1     next-hop SRAM inputs                      552        +146.9     ingress valid to the bank address
-1     stage 1                                   362        +184.1     tag to the bank-select copies
-2     template SRAM inputs                      690        +68.2      next-hop read data to the address
-2     stage 2                                   514        +139.3     inner length plus 8
-3     stage 3, template bytes                   1,723      +95.6      control-byte decode
-4     merge register                            1,545      +44.0      inner length into the tail
-5     fixup register                            1,333      +48.0      checksum sum into the header
-6     aligner register A                        1,584      +185.3     valid bit
-7     holding queue                             4,001      +50.2      ``hdr_ready`` to an entry's gate
-n/a   output ports                              667        +87.4      holding-queue entry to ``hdr_data``
+0     ingress register, skid buffer             932        +51.9      ``desc_data`` into the ingress kind
+1     next-hop SRAM inputs                      552        +165.6     ingress valid to the bank address
+1     stage 1                                   363        +233.0     tag to the bank-select copies
+2     template SRAM inputs                      690        +110.9     next-hop read data to the address
+2     stage 2                                   513        +139.8     inner length plus 8
+3     stage 3, template bytes                   1,723      +134.6     template read data to the header gap
+4     merge register                            1,545      +56.3      checksum sum
+5     fixup register                            1,333      +66.3      position decode and byte select
+6     aligner register A                        1,584      +221.1     coarse shift
+7     holding queue                             4,001      +61.4      ``hdr_ready`` to an entry's gate
+n/a   output ports                              667        +85.3      holding-queue entry to ``hdr_data``
 ====  ========================================  =========  =========  ========================================
 
 The descriptor inputs, the merge and fixup stages and the holding-queue
@@ -1140,7 +1140,7 @@ Synthesis maps to RVT and LVT cells as in section 8. At 800 ps the
 synthesized netlist of the patched copy has 24,420 cells, 1,842 of them
 LVT, and meets the period on the synthesis estimate with 5 ps to spare.
 SLVT cells are again used only by setup repair after placement and the
-clock tree. Run grade-2 ended with 310 SLVT cells of 29,444 (1.1%), against
+clock tree. Run grade-3 ended with 400 SLVT cells of 29,951 (1.3%), against
 the limit of 35%. A swap back to RVT would only save leakage, since it
 slows the cell and can only raise hold. At 1.1% of the cells that saving
 is too small to pay for another round on the routed layout, so the SLVT
@@ -1169,8 +1169,12 @@ Block to chip      5 ps    The notes' 4 to 6 ps, rounded to the middle and up.
 The routed layout is repaired to 8 ps, and the stages before detailed
 routing to 13 ps with the routing part of section 6.4. A goal of the
 grade's sign-off configuration holds the worst hold slack at FF, over both
-modes, to 5 ps. The larger margin takes 2,058 hold cells in run grade-2,
-against 1,464 in release 1.0. Three quarters of them (1,559) serve scan
+modes, to 5 ps, and the own check ``check-grade-hold`` holds the flow's
+final view, which reads hold within 2 ps of sign-off, to the same floor.
+Note that routing adds hold slack: a build with the margin of release 1.0
+(1 ps) ended at 8.7 ps in the flow's final view, against 9.9 ps with the
+margin of 8 ps (run grade-3). With the margin of 8 ps the layout holds
+2,364 hold cells, against 1,464 in release 1.0. 1,671 of them serve scan
 stitches, which have the whole period of setup slack.
 SLVT cells on a path shorten its early arrival, and the repair at FF sees
 them as placed.
@@ -1198,12 +1202,14 @@ at the floorplan, against the 46% from which release 1.0 derived its
 outline. The floorplan check holds the setting of 46%, which the outline
 was sized by, and the die-area goal holds the outline.
 
-Macro placement, placement density and the clock tree keep the values of
-release 1.0, because run grade-1 met the period with them. The routed
-layout is extracted and timed as sign-off does it (run correlation-1), and
-the global router holds back 0.15 of each layer's capacity instead of
-0.20, because the added hold cells left one M4 edge in the band one track
-over the adjusted capacity, with free tracks on it and M4 at 20% of its
-capacity. In run grade-2 the tree had a latest arrival of 307.2 ps at SS
-and 189.6 ps at FF, with spreads of 35.5 and 25.4 ps, within the limits of
-section 6.3.
+Macro placement, the clock tree and the global router's holdback keep the
+values of release 1.0. The placement density drops from 0.55 to 0.50,
+because the fixup stage's eight-input select cells packed one gcell edge
+in the band at (92, 99) um one track past the router's capacity at 0.55,
+in three builds with different hold margins and holdbacks (runs grade-2
+and grade-3). At 0.50 the timing-driven placer buffered ``scan_en`` with a
+pair of inverters, which the scan stitching now removes as it removes
+buffers, before it builds the enable tree. The routed layout is extracted
+and timed as sign-off does it (run correlation-1). In run grade-3 the tree
+had a latest arrival of 297.5 ps at SS and 186.5 ps at FF, with spreads of
+28.2 and 27.1 ps in the flow, within the limits of section 6.3.

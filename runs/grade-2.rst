@@ -78,3 +78,16 @@ the worst hold paths from ``desc_data[55]`` into the skid buffer in
 ``func`` and from ``scan_in[13]`` into the first flip-flop of its chain in
 ``shift``. The layout tool's final view agreed with these within 4 ps on
 setup and 2 ps on hold (run correlation-1, section 5).
+
+4. Whole sign-off
+=================
+
+``signoff run signoff/catamaran_enc_1250mhz.toml -j 8`` then ran whole on
+this layout in the working tree (48 min). It passed 28 checks, bench,
+gatesim, mutants (survivor 24, the fixup gate's enable, as in release
+1.0), equiv, rtl, lvs, drc, power (99.09 mW) and ir (1.79%) among them,
+and failed two. The record check had no row of the grade yet
+(``runs/signoff.csv`` gets one with ``--record``), and the faults check
+refused the second fault: ``fails = 'goals' is not a check that can catch a
+fault``. The first fault, the header budget of G1, was caught by the slack
+check.

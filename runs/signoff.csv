@@ -14,6 +14,21 @@ catamaran_enc,setup_slack_ns,0.115004
 catamaran_enc,synth_cells,23392
 catamaran_enc,timed_endpoints,27575
 catamaran_enc,wire_length_um,360966
+catamaran_enc_1250mhz,bench_headers_per_cycle,1
+catamaran_enc_1250mhz,bench_latency_cycles,7
+catamaran_enc_1250mhz,cell_area_um2,4545.18
+catamaran_enc_1250mhz,core_area_um2,35204.4
+catamaran_enc_1250mhz,die_area_um2,36548.9
+catamaran_enc_1250mhz,excepted_endpoints,34
+catamaran_enc_1250mhz,exceptions,9
+catamaran_enc_1250mhz,hold_slack_ns,0.00993
+catamaran_enc_1250mhz,max_delays_ns,0.8
+catamaran_enc_1250mhz,period_ns,0.8
+catamaran_enc_1250mhz,power_mw,99.3316
+catamaran_enc_1250mhz,setup_slack_ns,0.051601
+catamaran_enc_1250mhz,synth_cells,24411
+catamaran_enc_1250mhz,timed_endpoints,27823
+catamaran_enc_1250mhz,wire_length_um,375311
 catamaran_enc_eco,bench_headers_per_cycle,1
 catamaran_enc_eco,bench_latency_cycles,7
 catamaran_enc_eco,cell_area_um2,4486.34

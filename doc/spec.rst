@@ -37,7 +37,9 @@ time by the technology-trim script. It deletes M8, M9, the pad layer and the
 vias V7, V8 and V9 that lead to them, with every via and via rule that uses
 them, and keeps every other rule and RC value as the kit has them. Signals
 route on M2 to M7, supply straps reach M7, and no shape of the block lies on
-V7 or above. The block is flat because the same-cycle path from the next-hop
+V7 or above. A signal net reaches a cell's M1 pin by a V1 via alone, so M1
+holds the lower end of such vias but no signal wire or patch, which the
+floorplan check holds on the routed layout. The block is flat because the same-cycle path from the next-hop
 banks to the template banks (section 3.2) would otherwise cross a partition
 boundary.
 
@@ -1076,7 +1078,7 @@ gates. A gate's clock pin sits above its register leaves and arrives about
 
 of which the OCV of the unshared clock branches takes about 35 ps more.
 The path is a flip-flop's worth of logic and the wire from the east edge,
-and it has the least slack of the block's inside paths (section 15.4).
+and it is among the tightest paths of the block (section 15.4).
 ``rst_n`` is bounded to one period (800 ps) into the first synchronizer
 stage.
 
@@ -1142,7 +1144,7 @@ LVT, and meets the period on the synthesis estimate with 5 ps to spare.
 SLVT cells are again used only by setup repair after placement and the
 clock tree. Run grade-3 ended with 400 SLVT cells of 29,951 (1.3%), against
 the limit of 35%. A swap back to RVT would only save leakage, since it
-slows the cell and can only raise hold. At 1.1% of the cells that saving
+slows the cell and can only raise hold. At 1.3% of the cells that saving
 is too small to pay for another round on the routed layout, so the SLVT
 cells stay as repair placed them.
 
@@ -1186,9 +1188,10 @@ Each SRAM is counted at 5 mW, the 4 mW of section 9 scaled with the clock.
 Scaled from release 1.1 (79.99 mW at 1.0 GHz, of which 62.13 mW in the
 SRAMs with 36 mW added, and 1.17 mW of leakage), the grade would use about
 100 mW and drop about 1.8% on the grid of section 11, within the limit of
-3%. Sign-off measures both on the grade's routed layout, with the bench's
-workload run at 800 ps, and the figures of run release-1.2 are those of
-record. Both rest on the typical-only SRAM view and are estimates.
+3%. Sign-off measured both on the grade's routed layout, with the bench's
+workload run at 800 ps (run release-1.2): 99.33 mW, of which 77.44 mW in
+the SRAMs and 1.17 mW of leakage, and a drop of 1.59% on VDD and 1.64% on
+VSS. Both rest on the typical-only SRAM view and are estimates.
 
 15.8 Floorplan and clock tree
 -----------------------------
@@ -1206,7 +1209,7 @@ Macro placement, the clock tree and the global router's holdback keep the
 values of release 1.0. The placement density drops from 0.55 to 0.50,
 because the fixup stage's eight-input select cells packed one gcell edge
 in the band at (92, 99) um one track past the router's capacity at 0.55,
-in three builds with different hold margins and holdbacks (runs grade-2
+in two builds with different hold margins and holdbacks (runs grade-2
 and grade-3). At 0.50 the timing-driven placer buffered ``scan_en`` with a
 pair of inverters, which the scan stitching now removes as it removes
 buffers, before it builds the enable tree. The routed layout is extracted

@@ -35,6 +35,7 @@ release-1.1  SIGNOFF PASS         +51       0         +8        0         0     
 grade-1      GDS (1.2, 800 ps)    +26       0         +1        0         0      4,716
 grade-2      GDS (1.2)            +26       0         +9        0         0      4,750
 grade-3      GDS (1.2)            +51       0         +10       0         0      4,784
+release-1.2  SIGNOFF PASS         +52       0         +10       0         0      4,545
 ===========  ===================  ========  ========  ========  ========  =====  ==========
 
 The synthesis figures of syn-1 are the timer's report with ideal clocks and
@@ -49,7 +50,7 @@ against the release bars, on the same layout. The slack of signoff-1 is
 not a sign-off figure, because the flip-flops' pins had no parasitics in
 that run. Eco-1 is the ECO of release 1.1 on the routed database of
 route-3, with the layout tool's figures of its last layout, and
-release-1.1 gives sign-off's figures. The grade runs are release 1.2 at
+release-1.1 and release-1.2 give sign-off's figures. The grade runs are release 1.2 at
 800 ps, with the layout tool's figures of the final stage; from grade-2 on
 its routed layout is extracted by OpenROAD, as sign-off extracts it.
 Correlation-1 compares the flow's timer with sign-off's on the layouts of

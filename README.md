@@ -19,7 +19,8 @@ removed from the stack, at 1.0 GHz, and at 1.25 GHz in release 1.2.
 
 The picture is drawn by `flow/image_readme.py` from the routed DEF of run
 route-3. The full routed picture with the M5 to M7 grid is
-`runs/images/catamaran_enc_routed.png`.
+`runs/images/catamaran_enc_routed.png`, and the same picture of release 1.2
+is `runs/images/catamaran_enc_1250mhz.png`.
 
 ## Releases
 
@@ -27,7 +28,7 @@ route-3. The full routed picture with the M5 to M7 grid is
 |---|---|---|---|
 | 1.0 | the block at 1.0 GHz | signed off | 975b48a (`v1.0`), release-1.0 |
 | 1.1 | 1.0 with the outer IPv6 flow label, as a functional ECO on its routed layout | signed off | fca9498 (`v1.1`), release-1.1 |
-| 1.2 | 1.1 at 1.25 GHz, from synthesis, in the same outline and pins | release candidate | runs grade-2 and grade-3 |
+| 1.2 | 1.1 at 1.25 GHz, from synthesis, in the same outline and pins | signed off | bae2ab0 (`v1.2`), release-1.2 |
 
 All three build and sign off from one checkout: `make signoff` rebuilds
 release 1.0 (final DEF SHA-256 c60bcf31...), the 1.1 ECO on it (final DEF
@@ -40,9 +41,8 @@ the project's own checks on all three layouts.
 
 Each target of the specification is given against the measured figure of
 each release, from sign-off's whole run of it unless the row names the
-layout tool (release-1.0 and release-1.1 in `runs/`; for release 1.2 the
-runs grade-2 and grade-3). Release 1.2 has its own clock, port budgets and
-SRAM power in its locked limits.
+layout tool (release-1.0, release-1.1 and release-1.2 in `runs/`). Release
+1.2 has its own clock, port budgets and SRAM power in its locked limits.
 
 | Target | 1.0 | 1.1 | 1.2 |
 |---|---|---|---|
@@ -52,13 +52,13 @@ SRAM power in its locked limits.
 | Clock insertion delay <= 350 ps, skew <= 80 ps (flow, SS) | 300.7 / 33.1 ps | 318.2 / 49.1 ps | 297.5 / 28.2 ps |
 | Throughput, 1 header per cycle | 1.000 | 1.000 | 1.000 |
 | Latency <= 10 cycles | 7 | 7 | 7 |
-| SLVT share <= 35% of cells (own check) | 0.27% | 0.28% | 1.3% (flow) |
+| SLVT share <= 35% of cells (own check) | 0.27% | 0.28% | 1.34% |
 | Die area <= 36,600 um2, aspect 1:1.5 | 36,548.9 um2 | same outline | same outline |
 | Cells <= 47,000 (synthesized / placed) | 23,392 / 27,989 | 24,501 / 29,237 | 24,411 / 29,951 |
 | Grid tracks on M6 / M7 <= 25% (own check) | 21.4% / 22.8% | same grid | same grid |
 | Signals M2 to M7, nothing on V7 and above | yes | yes | yes |
-| Static IR drop <= 3% per rail | 1.28% | 1.45% | 1.79% (grade-2) |
-| Power on the workload (estimate) | 78.95 mW | 79.99 mW | 99.09 mW (grade-2) |
+| Static IR drop <= 3% per rail | 1.28% | 1.45% | 1.64% |
+| Power on the workload (estimate) | 78.95 mW | 79.99 mW | 99.33 mW |
 
 The requirements estimate about 50,000 instances. The design synthesizes to
 about 23,400 (release 1.0), because no beat reaches output lanes 0 to 45 and
@@ -70,8 +70,8 @@ drop rest on the SRAM's typical-only view and are estimates.
 
 - The DRC deck runs on 77 of the die's 384 windows in each run, drawn by the
   sign-off command. Further draws reached 134 windows on release 1.1 and
-  further draws on release 1.2 are in its release record; the windows never reached are listed with what they
-  hold in the release records.
+  206 on release 1.2, with no judged marker; the windows never reached are
+  listed with what they hold in the release records.
 - LVS traces metal and vias only, because the kit has no LVS deck.
 - Equivalence is proved with `scan_en` at 0 and the scan outputs left out;
   the shift through every chain is an own check.

@@ -66,5 +66,10 @@ for name in arguments.black_boxes:
     if name in empty:
         print(f"gds: {name} stays a black box")
 
-result.write(arguments.out)
+# The stream's time stamps are written as zero, so that a layout gives the
+# same bytes in every build.
+save_options = db.SaveLayoutOptions()
+save_options.format = "GDS2"
+save_options.gds2_write_timestamps = False
+result.write(arguments.out, save_options)
 print(f"gds: wrote {arguments.out} with {result.cells()} cells")

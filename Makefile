@@ -174,3 +174,4 @@ clean-eq:
 include checks/checks.mk
 include flow/eco.mk
 include flow/grade.mk
+include flow/spare.mk

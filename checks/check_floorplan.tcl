@@ -104,7 +104,18 @@ proc check_run {} {
             [expr {$die_height / $die_width}]]
 
     # The placed design is checked in the same session, so the floorplan goes.
+    # With spare cells, the stage that placed them comes in between.
     odb::dbChip_destroy [[ord::get_db] getChip]
+    set spare_places [dict create]
+    if {$spare_cells} {
+        read_def $::env(PNR_CHECK_SPARE_DEF)
+        foreach inst [[ord::get_db_block] getInsts] {
+            if {[string match ${spare_prefix}* [$inst getName]]} {
+                dict set spare_places [$inst getName] [list [$inst getMaster] [$inst getLocation] [$inst getOrient]]
+            }
+        }
+        odb::dbChip_destroy [[ord::get_db] getChip]
+    }
     read_def $::env(PNR_CHECK_DEF)
     set block [ord::get_db_block]
     set tech  [ord::get_db_tech]
@@ -450,7 +461,15 @@ proc check_run {} {
     # Scan chains
     # ------------------------------------------------------------------------
 
-    check_chains $block $scan_in_port $scan_out_port $scan_excluded
+    check_chains $block $scan_in_port $scan_out_port $scan_excluded \
+        [expr {$spare_cells ? "${spare_prefix}*" : ""}]
+
+    # ------------------------------------------------------------------------
+    # Spare cells
+    # ------------------------------------------------------------------------
+
+    check_spares $block $spare_cells $spare_prefix $spare_mix $spare_places $spare_reach \
+        $spare_tie_low $spare_clock_pin $clock_mux $scan_excluded
 }
 
 # A chain is followed from its scan_in port through SI and QN pins, and
@@ -498,11 +517,14 @@ proc next_links {net scan_out_port} {
     return $found
 }
 
-proc check_chains {block scan_in_port scan_out_port scan_excluded} {
+proc check_chains {block scan_in_port scan_out_port scan_excluded spare_pattern} {
     set scan_flops {}
     set plain_flops {}
     foreach inst [$block getInsts] {
         set master [$inst getMaster]
+        if {$spare_pattern ne "" && [string match $spare_pattern [$inst getName]]} {
+            continue
+        }
         if {[$master findMTerm SI] ne "NULL"} {
             lappend scan_flops $inst
         } elseif {[$master findMTerm CLK] ne "NULL" && [$master findMTerm D] ne "NULL"} {
@@ -562,6 +584,181 @@ proc check_chains {block scan_in_port scan_out_port scan_excluded} {
     expect {![llength $missing]} "scan: all [llength $scan_flops] scan flip-flops on a chain [lrange $missing 0 3]"
     set synchronized [lmap name $synchronizer {expr {[dict exists $on_chain $name] ? $name : [continue]}}]
     expect {![llength $synchronized]} "scan: no synchronizer stage on a chain"
+}
+
+# Spare clusters are checked against the stage that placed them and
+# against the reach from every datapath register.
+proc check_spares {block enabled prefix mix places reach tie_low clock_pin clock_mux scan_excluded} {
+    set spares {}
+    foreach inst [$block getInsts] {
+        if {[string match ${prefix}* [$inst getName]]} {
+            lappend spares $inst
+        }
+    }
+    if {!$enabled} {
+        expect {![llength $spares]} "spares: none in a release without them ([llength $spares] found)"
+        return
+    }
+    set units [$block getDbUnitsPerMicron]
+
+    # Names and masters
+    set roles [dict create {*}$mix]
+    set clusters [dict create]
+    set misnamed {}
+    foreach inst $spares {
+        if {![regexp "^${prefix}c(\\d+)_(\\w+)\$" [$inst getName] -> number role] || ![dict exists $roles $role]} {
+            lappend misnamed [$inst getName]
+            continue
+        }
+        dict set clusters $number $role $inst
+    }
+    expect {![llength $misnamed]} "spares: every spare cell named ${prefix}cNNN_ROLE [lrange $misnamed 0 3]"
+    set incomplete {}
+    set wrong_master {}
+    dict for {number cells} $clusters {
+        if {[dict size $cells] != [dict size $roles]} {
+            lappend incomplete "c$number ([dict size $cells] cells)"
+        }
+        dict for {role inst} $cells {
+            if {[[$inst getMaster] getName] ne [dict get $roles $role]} {
+                lappend wrong_master [$inst getName]
+            }
+        }
+    }
+    expect {![llength $incomplete]} "spares: every cluster holds its [dict size $roles] cells [lrange $incomplete 0 3]"
+    expect {![llength $wrong_master]} "spares: every cell of its planned master [lrange $wrong_master 0 3]"
+    set planned_clusters [llength [lsort -unique [lmap name [dict keys $places] {regsub {_[a-z]+$} $name {}}]]]
+    expect {[dict size $clusters] == $planned_clusters && $planned_clusters > 0} \
+        "spares: [dict size $clusters] clusters, [dict size $places] placed by the spare stage in $planned_clusters"
+
+    set counts [dict create]
+    foreach inst $spares {
+        dict incr counts [[$inst getMaster] getName]
+    }
+    set by_type [lmap {master count} [lsort -stride 2 $counts] {expr {"$count $master"}}]
+    expect {[llength $spares] == [dict size $places]} "spares: [llength $spares] cells ([join $by_type {, }])"
+
+    # Fixed in the place and orientation of the spare stage, in a row of
+    # the same orientation
+    set moved {}
+    set loose {}
+    set missing [dict keys $places]
+    foreach inst $spares {
+        set name [$inst getName]
+        if {![dict exists $places $name]} {
+            lappend moved "$name (not placed by the spare stage)"
+            continue
+        }
+        set missing [lsearch -all -inline -not -exact $missing $name]
+        lassign [dict get $places $name] master location orient
+        if {[$inst getLocation] ne $location || [$inst getOrient] ne $orient} {
+            lappend moved "$name at [$inst getLocation] [$inst getOrient], placed at $location $orient"
+        }
+        if {[$inst getPlacementStatus] ni {FIRM LOCKED}} {
+            lappend loose "$name [$inst getPlacementStatus]"
+        }
+    }
+    expect {![llength $missing]} "spares: every cell of the spare stage still in the layout [lrange $missing 0 3]"
+    expect {![llength $moved]} "spares: no spare cell moved [lrange $moved 0 2]"
+    expect {![llength $loose]} "spares: every spare cell fixed [lrange $loose 0 3]"
+    set row_orients [dict create]
+    foreach row [$block getRows] {
+        dict set row_orients [[$row getBBox] yMin] [$row getOrient]
+    }
+    set misoriented {}
+    foreach inst $spares {
+        set y [[$inst getBBox] yMin]
+        if {![dict exists $row_orients $y] || [dict get $row_orients $y] ne [$inst getOrient]} {
+            lappend misoriented [$inst getName]
+        }
+    }
+    expect {![llength $misoriented]} "spares: every spare cell in the orientation of its row [lrange $misoriented 0 3]"
+
+    # Inputs on the cluster's tie net, the flip-flop's clock on the tree,
+    # outputs open
+    set miswired {}
+    dict for {number cells} $clusters {
+        set tie_net ""
+        if {[dict exists $cells $tie_low]} {
+            set tie_net [[[dict get $cells $tie_low] findITerm L] getNet]
+        }
+        dict for {role inst} $cells {
+            foreach iterm [$inst getITerms] {
+                set mterm [$iterm getMTerm]
+                if {[$mterm getSigType] in {POWER GROUND}} {
+                    continue
+                }
+                set net [$iterm getNet]
+                set pin "[$inst getName]/[$mterm getName]"
+                if {$role eq $tie_low} {
+                    if {$net eq "NULL" || [llength [$net getITerms]] < 2} {
+                        lappend miswired "$pin drives nothing"
+                    }
+                } elseif {[$mterm getIoType] eq "OUTPUT"} {
+                    if {$net ne "NULL"} {
+                        lappend miswired "$pin drives [$net getName]"
+                    }
+                } elseif {[$mterm getName] eq $clock_pin} {
+                    # Before the tree is built, the clock is the mux's output net.
+                    if {$net eq "NULL" || ([$net getSigType] ne "CLOCK" &&
+                        [lsearch -exact [lmap iterm [$net getITerms] {[$iterm getInst] getName}] $clock_mux] < 0)} {
+                        lappend miswired "$pin is off the clock tree"
+                    }
+                } elseif {$net eq "NULL" || $net ne $tie_net} {
+                    lappend miswired "$pin is not on the cluster's TIELO"
+                }
+            }
+        }
+    }
+    expect {![llength $miswired]} "spares: inputs tied, clocks on the tree, outputs open [lrange $miswired 0 2]"
+
+    # Reach from every datapath register to the nearest cluster centre
+    set centres {}
+    dict for {number cells} $clusters {
+        set x1 inf
+        set x2 -inf
+        dict for {role inst} $cells {
+            set box [$inst getBBox]
+            set x1 [expr {min($x1, [$box xMin])}]
+            set x2 [expr {max($x2, [$box xMax])}]
+            set y [expr {([$box yMin] + [$box yMax]) / 2.0}]
+        }
+        lappend centres [list [expr {($x1 + $x2) / 2.0}] $y]
+    }
+    set worst 0.0
+    set worst_name ""
+    set unit_worst [dict create]
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        set master [$inst getMaster]
+        if {[string match ${prefix}* $name] || [string match $scan_excluded $name] ||
+            [$master findMTerm CLK] eq "NULL" || [$master findMTerm D] eq "NULL"} {
+            continue
+        }
+        set box [$inst getBBox]
+        set x [expr {([$box xMin] + [$box xMax]) / 2.0}]
+        set y [expr {([$box yMin] + [$box yMax]) / 2.0}]
+        set nearest inf
+        foreach centre $centres {
+            lassign $centre cx cy
+            set nearest [expr {min($nearest, abs($x - $cx) + abs($y - $cy))}]
+        }
+        set nearest [expr {$nearest / $units}]
+        set unit [lindex [split $name .] 0]
+        if {![dict exists $unit_worst $unit] || [dict get $unit_worst $unit] < $nearest} {
+            dict set unit_worst $unit $nearest
+        }
+        if {$nearest > $worst} {
+            set worst $nearest
+            set worst_name $name
+        }
+    }
+    dict for {unit distance} $unit_worst {
+        expect {$distance <= $reach} [format "spares: registers of %s within %.2f um of a cluster (reach %.1f um)" \
+            $unit $distance $reach]
+    }
+    expect {$worst <= $reach && $worst_name ne ""} \
+        [format "spares: worst register %s at %.2f um from a cluster" $worst_name $worst]
 }
 
 if {[catch {check_run} message]} {

@@ -66,12 +66,15 @@ SCAN_NETLIST := $(firstword $(shell ls -t $(SCAN_PNR_DIR)/final.v $(SCAN_PNR_DIR
 endif
 SCAN_DIR     := $(CHECKS_DIR)/scan
 
+# A layout with spare cells keeps its spare flip-flops off the chains.
+SCAN_SPARES   = $(if $(filter 1,$(PNR_SPARES)),--spare-prefix spare_)
+
 # $(call scan_run,NETLIST,DIR) traces the chains of NETLIST and shifts a
 # pattern through all of them, logging to DIR/check.log.
 scan_run = mkdir -p $(2) && \
     python3 checks/scan_chains.py --netlist $(1) --top $(CHECKS_TOP) \
         --models $(CHECKS_CELL_MODELS) $(CHECKS_RAM_MODEL) --cells $(2)/threshold_cells.v \
-        --table $(2)/scan_chains.svh --report $(2)/chains.rpt > $(2)/check.log 2>&1 && \
+        --table $(2)/scan_chains.svh --report $(2)/chains.rpt $(SCAN_SPARES) > $(2)/check.log 2>&1 && \
     printf '%s\n' $(CHECKS_CELL_MODELS) $(2)/threshold_cells.v $(CHECKS_RAM_MODEL) $(1) \
         checks/scan_shift_tb.sv > $(2)/files.f && \
     timeout $(CHECKS_TIME_LIMIT) $(call SCAN_SIMULATE,$(2)) >> $(2)/check.log 2>&1
@@ -136,7 +139,7 @@ test-checks:
 	    test -n "$$expect" || { echo "FAIL: $$name has no expect line"; failed=$$((failed + 1)); continue; }; \
 	    mkdir -p $$dir; \
 	    if ! python3 checks/scan_chains.py --netlist $(SCAN_NETLIST) --top $(CHECKS_TOP) \
-	        --models $(CHECKS_CELL_MODELS) $(CHECKS_RAM_MODEL) \
+	        --models $(CHECKS_CELL_MODELS) $(CHECKS_RAM_MODEL) $(SCAN_SPARES) \
 	        --case $$case --write $$dir/netlist.v > $$dir/apply.log 2>&1; then \
 	        echo "FAIL: $$name could not be applied"; cat $$dir/apply.log; failed=$$((failed + 1)); continue; \
 	    fi; \

@@ -306,7 +306,7 @@ def trace(netlist, drivers, chain):
     return flops, inversions % 2
 
 
-def trace_all(netlist, models):
+def trace_all(netlist, models, spare_prefix=""):
     if netlist.ranges.get("scan_in") != netlist.ranges.get("scan_out"):
         raise NetlistError("scan_in and scan_out differ in width")
     high, low = netlist.ranges["scan_out"]
@@ -327,8 +327,10 @@ def trace_all(netlist, models):
             owner[flop] = chain
         chains.append((flops, parity))
 
+    # Spare flip-flops stay off the chains until a change links one in.
     loose = sorted(name for name, instance in netlist.instances.items()
-                   if cell_kind(instance.cell) == "scan" and name not in owner)
+                   if cell_kind(instance.cell) == "scan" and name not in owner
+                   and not (spare_prefix and name.startswith(spare_prefix)))
     if loose:
         errors.append(f"{len(loose)} scan flip-flops on no traced chain, first {loose[0]}")
     return chains, errors
@@ -414,6 +416,7 @@ def main():
     parser.add_argument("--report", help="first and last flip-flop of each chain")
     parser.add_argument("--case", help="edit script of a bad input")
     parser.add_argument("--write", help="netlist copy with the case's edit")
+    parser.add_argument("--spare-prefix", default="", help="names of spare flip-flops, kept off the chains")
     options = parser.parse_args()
 
     try:
@@ -424,7 +427,7 @@ def main():
             Path(options.cells).write_text(cells)
         if not (options.table or options.report or options.case):
             return 0
-        chains, errors = trace_all(netlist, models)
+        chains, errors = trace_all(netlist, models, options.spare_prefix)
     except (NetlistError, OSError, ValueError, IndexError, KeyError) as error:
         print(f"FAIL: {error}")
         return 1

@@ -5,7 +5,8 @@
 
 source [file join [file dirname [info script]] common.tcl]
 
-open_stage 2_scan_swap
+# Releases with spare cells start from the stage that placed them.
+open_stage [setting_from_env PNR_PLACE_START 2_scan_swap]
 read_timing
 
 global_placement -timing_driven -routability_driven -density $place_density

@@ -96,10 +96,23 @@ $(PNR_BUILD)/2_scan_swap.sum: $(PNR_BUILD)/1_floorplan.sum FORCE
 $(PNR_BUILD)/2_scan_swap.odb: $(PNR_BUILD)/2_scan_swap.sum $(PNR_BUILD)/1_floorplan.odb
 	$(call RUN_PNR,flow/scan_swap.tcl,2_scan_swap)
 
-$(PNR_BUILD)/3_place.sum: $(PNR_BUILD)/2_scan_swap.sum FORCE
+# Spare cells, where the release's settings ask for them (PNR_SPARES = 1),
+# are placed fixed before global placement, which then starts from them.
+PNR_SPARES ?= 0
+export PNR_SPARES
+PLACE_START := $(if $(filter 1,$(PNR_SPARES)),2_spares,2_scan_swap)
+export PNR_PLACE_START := $(PLACE_START)
+
+$(PNR_BUILD)/2_spares.sum: $(PNR_BUILD)/2_scan_swap.sum FORCE
+	$(call write_stamp,flow/spares.tcl $(PNR_COMMON),Floorplan|Clock tree|Spare cells,$<)
+
+$(PNR_BUILD)/2_spares.odb: $(PNR_BUILD)/2_spares.sum $(PNR_BUILD)/2_scan_swap.odb
+	$(call RUN_PNR,flow/spares.tcl,2_spares)
+
+$(PNR_BUILD)/3_place.sum: $(PNR_BUILD)/$(PLACE_START).sum FORCE
 	$(call write_stamp,flow/place.tcl $(PNR_COMMON) $(PNR_SDC),Placement,$<)
 
-$(PNR_BUILD)/3_place.odb: $(PNR_BUILD)/3_place.sum $(PNR_BUILD)/2_scan_swap.odb
+$(PNR_BUILD)/3_place.odb: $(PNR_BUILD)/3_place.sum $(PNR_BUILD)/$(PLACE_START).odb
 	$(call RUN_PNR,flow/place.tcl,3_place)
 
 $(PNR_BUILD)/4_scan_stitch.sum: $(PNR_BUILD)/3_place.sum FORCE
@@ -150,7 +163,8 @@ dplace: $(PNR_BUILD)/7_dplace.odb $(PNR_BUILD)/catamaran_enc_placed.png
 # ----------------------------------------------------------------------------
 
 CHECK_DEF ?= $(PNR_BUILD)/7_dplace.def
-CHECK_RUN  = PNR_CHECK_FLOORPLAN_DEF=$(PNR_BUILD)/1_floorplan.def $(OPENROAD) -exit checks/check_floorplan.tcl
+CHECK_RUN  = PNR_CHECK_FLOORPLAN_DEF=$(PNR_BUILD)/1_floorplan.def PNR_CHECK_SPARE_DEF=$(PNR_BUILD)/2_spares.def \
+             $(OPENROAD) -exit checks/check_floorplan.tcl
 
 check-floorplan: $(PNR_BUILD)/7_dplace.odb $(PNR_BUILD)/catamaran_enc.bumps.toml
 	PNR_CHECK_DEF=$(CHECK_DEF) $(CHECK_RUN)
@@ -316,6 +330,23 @@ $(PNR_BUILD)/reports/stages.rpt: $(FINAL_DEF) flow/stage_slack.tcl $(PNR_SDC)
 stage-slack: $(PNR_BUILD)/reports/stages.rpt
 
 # ----------------------------------------------------------------------------
+# Reach of the spare cells
+# ----------------------------------------------------------------------------
+
+# Setup slack at SS left at every endpoint after a change through the
+# nearest spare gate, with the spare cells of REACH_DEF (the final DEF by
+# default, a bad input otherwise)
+REACH_DEF ?= $(FINAL_DEF)
+.PHONY: check-spare-reach
+
+check-spare-reach: $(FINAL_DEF) checks/spare_reach.tcl
+	@mkdir -p $(PNR_BUILD)/reports
+	@PNR_REACH_DEF=$(REACH_DEF) PNR_REACH_REPORT=$(PNR_BUILD)/reports/spare_reach$(if $(filter $(FINAL_DEF),$(REACH_DEF)),,_case).rpt \
+	    $(PNR) checks/spare_reach.tcl > $(PNR_BUILD)/spare_reach.log 2>&1; status=$$?; \
+	grep -E '^(spare reach|pass|FAIL)' $(PNR_BUILD)/spare_reach.log; \
+	test $$status = 0 && grep -q '^pass' $(PNR_BUILD)/spare_reach.log
+
+# ----------------------------------------------------------------------------
 # Flow timer against sign-off
 # ----------------------------------------------------------------------------
 
@@ -395,7 +426,7 @@ $(VIEW_DIR)/catamaran_enc.$(VIEW_EXTRACTION).spef: $(PNR_BUILD)/final.spef
 $(VIEW_DIR)/catamaran_enc.scan_chains.txt: $(PNR_BUILD)/final.v flow/scan_view.py checks/scan_chains.py
 	@mkdir -p $(@D)
 	python3 flow/scan_view.py --netlist $< --top catamaran_enc \
-	    --models $(CHECKS_CELL_MODELS) $(CHECKS_RAM_MODEL) --out $@
+	    --models $(CHECKS_CELL_MODELS) $(CHECKS_RAM_MODEL) $(SCAN_SPARES) --out $@
 
 views: $(VIEW_FILES)
 
@@ -443,26 +474,50 @@ check-view-sdc: $(VIEW_SDCS) $(VIEW_FINAL) $(PNR_BUILD)/final.v
 
 include checks/targets.mk
 
-# Every stage is brought up to date through the GDS, ECO included. The
-# sign-off command then runs whole, and the project's own checks, the
-# hand-off views, the hold census, the port-slack report and the pictures
-# after it, whatever its verdict. Releases 1.1 and 1.2 follow in the same way. The
-# command keeps a recipe line of its own, apart from $(MAKE), so that make
-# -n never starts it.
+# Every release's layout is brought up to date first, one after another:
+# release 1.0 through the GDS, the 1.1 ECO on it, and the grade and its
+# spare-cell layout from the grade's synthesis. The sign-off command then
+# runs whole on each configuration, three runs side by side (1.0 then 1.1,
+# 1.2, 1.3), while the project's own checks, the hand-off views, the hold
+# census, the port-slack report and the pictures of every release run
+# beside them, whatever the verdicts. The command keeps a recipe line of its
+# own, apart from $(MAKE), so that make -n never starts it.
 SIGNOFF_CONFIG := signoff/catamaran_enc.toml
+SIGNOFF_LOGS   := build/signoff/logs
 
-.PHONY: signoff
-# SIGNOFF_ARGS takes further options of the run, such as --record.
-SIGNOFF_ARGS ?=
+.PHONY: signoff layouts base-checks all-checks
+# SIGNOFF_ARGS takes further options of each run, such as --record.
+SIGNOFF_ARGS ?= -j 4
 
-signoff: $(FINAL_GDS) $(FINAL_DEF) $(PNR_BUILD)/final.v
-	@signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS); echo $$? > $(PNR_BUILD)/signoff.status
+layouts: $(FINAL_GDS) $(FINAL_DEF) $(PNR_BUILD)/final.v
+	@$(MAKE) --no-print-directory eco-gds
+	@$(MAKE) --no-print-directory grade-gds
+	@$(MAKE) --no-print-directory spare-gds
+
+base-checks: $(FINAL_GDS) $(FINAL_DEF) $(PNR_BUILD)/final.v
 	@$(MAKE) --no-print-directory check-floorplan CHECK_DEF=$(FINAL_DEF) check-scan check-reset-x \
-	    check-targets check-view-sdc test-view-sdc-check views hold-census port-slack stage-slack image; \
-	    echo $$? >> $(PNR_BUILD)/signoff.status
-	@$(MAKE) --no-print-directory signoff-eco; echo $$? >> $(PNR_BUILD)/signoff.status
-	@$(MAKE) --no-print-directory signoff-grade; echo $$? >> $(PNR_BUILD)/signoff.status
-	@command=$$(sed -n 1p $(PNR_BUILD)/signoff.status); checks=$$(sed -n 2p $(PNR_BUILD)/signoff.status); \
-	eco=$$(sed -n 3p $(PNR_BUILD)/signoff.status); grade=$$(sed -n 4p $(PNR_BUILD)/signoff.status); \
-	echo "signoff: command exit $$command, own checks exit $$checks, release 1.1 exit $$eco, release 1.2 exit $$grade"; \
-	test "$$command" = 0 && test "$$checks" = 0 && test "$$eco" = 0 && test "$$grade" = 0
+	    check-targets check-view-sdc test-view-sdc-check views hold-census port-slack stage-slack image
+
+# $(call signoff_run,CONFIG,NAME) runs the command on CONFIG and keeps its
+# output and exit status under SIGNOFF_LOGS/NAME.
+signoff_run = signoff run $(1) $(SIGNOFF_ARGS) > $(SIGNOFF_LOGS)/$(2).log 2>&1; \
+    echo $$? > $(SIGNOFF_LOGS)/$(2).status; echo "$(2): $$(tail -n 1 $(SIGNOFF_LOGS)/$(2).log)"
+
+# $(call checks_run,TARGET,NAME) runs one release's own checks likewise.
+checks_run = $(MAKE) --no-print-directory $(1) > $(SIGNOFF_LOGS)/$(2).log 2>&1; \
+    echo $$? > $(SIGNOFF_LOGS)/$(2).status; echo "$(2): exit $$(cat $(SIGNOFF_LOGS)/$(2).status)"
+
+SIGNOFF_PARTS := base eco grade spare base-checks eco-checks grade-checks spare-checks
+
+signoff: layouts
+	@rm -rf $(SIGNOFF_LOGS) && mkdir -p $(SIGNOFF_LOGS)
+	@{ $(call signoff_run,$(SIGNOFF_CONFIG),base); $(call signoff_run,$(ECO_SIGNOFF_CONFIG),eco); } & \
+	{ $(call signoff_run,$(GRADE_SIGNOFF_CONFIG),grade); } & \
+	{ $(call signoff_run,$(SPARE_SIGNOFF_CONFIG),spare); } & \
+	{ $(call checks_run,base-checks,base-checks); $(call checks_run,eco-checks,eco-checks); \
+	  $(call checks_run,grade-checks,grade-checks); $(call checks_run,spare-checks,spare-checks); } ; \
+	wait
+	@failed=0; for part in $(SIGNOFF_PARTS); do \
+	    status=$$(cat $(SIGNOFF_LOGS)/$$part.status 2> /dev/null || echo missing); \
+	    echo "signoff: $$part exit $$status"; test "$$status" = 0 || failed=1; \
+	done; test $$failed = 0

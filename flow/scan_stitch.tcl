@@ -25,6 +25,10 @@ foreach inst [[block] getInsts] {
     if {[[$inst getMaster] findMTerm SI] eq "NULL"} {
         continue
     }
+    # Spare flip-flops keep their scan pins tied until a change needs them.
+    if {$spare_cells && [string match ${spare_prefix}* [$inst getName]]} {
+        continue
+    }
     if {[string match $scan_excluded [$inst getName]]} {
         error "scan_stitch: [$inst getName] is a scan flip-flop but must stay off the chains"
     }

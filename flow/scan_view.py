@@ -103,13 +103,14 @@ def main():
     parser.add_argument("--top", required=True)
     parser.add_argument("--models", nargs="+", required=True)
     parser.add_argument("--out", required=True)
+    parser.add_argument("--spare-prefix", default="")
     options = parser.parse_args()
 
     try:
         models = scan_chains.read_models(options.models)
         netlist = scan_chains.Netlist(options.netlist, options.top)
         scan_chains.threshold_cells(netlist, models)
-        chains, errors = scan_chains.trace_all(netlist, models)
+        chains, errors = scan_chains.trace_all(netlist, models, options.spare_prefix)
         if errors:
             raise scan_chains.NetlistError("; ".join(errors))
         drivers = scan_chains.drivers_of(netlist, models)

@@ -187,6 +187,57 @@ set scan_enable_buffer     BUFx4_ASAP7_75t_R
 set scan_enable_fanout     24
 
 # ----------------------------------------------------------------------------
+# Spare cells
+# ----------------------------------------------------------------------------
+
+# Clusters of spare cells for a later metal-only change, placed after the
+# floorplan and before global placement, fixed, under one name prefix
+# (Catamaran-ENC specification, section 16). Only a release whose layout
+# stages set PNR_SPARES to 1 has them; releases 1.0 to 1.2 have none.
+set spare_cells            [setting_from_env PNR_SPARES 0]
+set spare_prefix           spare_
+
+# One cluster, west to east: the role that names each cell and its master.
+# Every input is tied to the cluster's TIELO; the TIEHI is there for the
+# change. The flip-flop's clock is on the tree (an unclocked register
+# would be an unconstrained endpoint); its scan pins are tied.
+set spare_mix {
+    nand  NAND2x1_ASAP7_75t_L
+    nor   NOR2x1_ASAP7_75t_L
+    xnor  XNOR2x1_ASAP7_75t_L
+    aoi   AOI21x1_ASAP7_75t_L
+    inva  INVx2_ASAP7_75t_L
+    tielo TIELOx1_ASAP7_75t_L
+    tiehi TIEHIx1_ASAP7_75t_L
+    invb  INVx2_ASAP7_75t_L
+    oai   OAI21x1_ASAP7_75t_L
+    mux   AO22x1_ASAP7_75t_L
+    buf   BUFx4f_ASAP7_75t_L
+    hold  HB1xp67_ASAP7_75t_R
+    flop  SDFHx1_ASAP7_75t_L
+}
+set spare_tie_low          tielo
+set spare_tie_high         tiehi
+set spare_clock_pin        CLK
+
+# Reach (um, centre to centre, Manhattan) from any row site outside the pin
+# channels to the nearest cluster, and the lattice that gives it: clusters
+# on a diamond lattice of this radius, so that legalizing a cluster to a
+# free span of its row may move it by the difference.
+set spare_reach            15.0
+set spare_lattice_radius   13.0
+set spare_gap_sites        2
+
+# A change through a spare NAND2 at SS, for the own reach check: the gate
+# at the slew that the detour gives its input, the detour per um of
+# distance from the endpoint to the gate (both legs, x1 drivers), and
+# sign-off's derate
+set spare_change_role      nand
+set spare_change_gate      30.0
+set spare_change_per_um    2.0
+set spare_change_derate    1.05
+
+# ----------------------------------------------------------------------------
 # Placement
 # ----------------------------------------------------------------------------
 
@@ -346,8 +397,10 @@ set view_names             {slow ss typical tt fast ff}
 # Speed grades
 # ----------------------------------------------------------------------------
 
-# A speed grade overrides the settings above from a file of its own, which
-# its layout stages name in PNR_SETTINGS_GRADE.
-if {[info exists ::env(PNR_SETTINGS_GRADE)] && $::env(PNR_SETTINGS_GRADE) ne ""} {
-    source $::env(PNR_SETTINGS_GRADE)
+# A speed grade overrides the settings above from files of its own, which
+# its layout stages name in PNR_SETTINGS_GRADE, in the order given.
+if {[info exists ::env(PNR_SETTINGS_GRADE)]} {
+    foreach settings_file $::env(PNR_SETTINGS_GRADE) {
+        source $settings_file
+    }
 }

@@ -4,7 +4,11 @@
 # One scan flip-flop taken off its chain
 # ============================================================================
 
+# Spare flip-flops keep SI on their tie net and are no chain member.
 foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match spare_* [$inst getName]]} {
+        continue
+    }
     set scan_in [$inst findITerm SI]
     if {$scan_in ne "NULL" && [$scan_in getNet] ne "NULL"} {
         $scan_in disconnect

@@ -1,6 +1,6 @@
 # ============================================================================
 # image_eco.py
-# ECO picture with the new cells marked
+# Layout picture with new or spare cells marked
 # ============================================================================
 
 import argparse
@@ -11,11 +11,14 @@ import klayout.lay as lay
 
 parser = argparse.ArgumentParser()
 parser.add_argument("--def", dest="def_file", required=True, help="final DEF of the ECO")
-parser.add_argument("--start", required=True, help="final DEF of the release")
+parser.add_argument("--start", help="final DEF of the release, whose cells are not marked")
+parser.add_argument("--prefix", help="name prefix of the cells to mark, in place of --start")
 parser.add_argument("--lefs", nargs="+", required=True)
 parser.add_argument("--out", required=True)
 parser.add_argument("--width", type=int, default=900)
 arguments = parser.parse_args()
+if (arguments.start is None) == (arguments.prefix is None):
+    parser.error("give either --start or --prefix")
 
 # ----------------------------------------------------------------------------
 # Views and placements
@@ -57,7 +60,7 @@ def components(path):
 
 
 final, units, die = components(arguments.def_file)
-start, _, _ = components(arguments.start)
+start = components(arguments.start)[0] if arguments.start else {}
 
 # ----------------------------------------------------------------------------
 # Drawing
@@ -85,8 +88,15 @@ for name, (master, x, y, orient) in final.items():
     if master.startswith("fakeram"):
         top.shapes(layers["sram"]).insert(box)
         continue
-    kind = "released" if name in start else "new"
+    if arguments.prefix:
+        kind = "new" if name.startswith(arguments.prefix) else "released"
+    else:
+        kind = "released" if name in start else "new"
     counts[kind] += 1
+    # Marked cells are drawn a micron taller, so that a cluster of them
+    # shows at the picture's scale.
+    if kind == "new" and arguments.prefix:
+        box = box.enlarged(0, round(units))
     top.shapes(layers[kind]).insert(box)
 
 view = lay.LayoutView()
@@ -113,4 +123,4 @@ view.max_hier()
 view.zoom_fit()
 height = round(arguments.width * (die[3] - die[1]) / (die[2] - die[0]))
 view.save_image(arguments.out, arguments.width, height)
-print(f"image_eco: {counts['new']} new and {counts['released']} released cells drawn to {arguments.out}")
+print(f"image_eco: {counts['new']} marked and {counts['released']} other cells drawn to {arguments.out}")

@@ -220,13 +220,18 @@ set spare_tie_low          tielo
 set spare_tie_high         tiehi
 set spare_clock_pin        CLK
 
-# Reach (um, centre to centre, Manhattan) from any row site outside the pin
-# channels to the nearest cluster, and the lattice that gives it: clusters
+# Reach (um, centre to centre, Manhattan) from any register, SRAM input or
+# port to the nearest cluster, and the lattice that gives it: clusters
 # on a diamond lattice of this radius, so that legalizing a cluster to a
 # free span of its row may move it by the difference.
 set spare_reach            15.0
 set spare_lattice_radius   13.0
 set spare_gap_sites        2
+
+# A trial placement without the spares gives the places of the registers,
+# SRAM inputs and ports, which the clusters must reach with this much (um)
+# to spare for the real placement's drift.
+set spare_trial_drift      1.5
 
 # A change through a spare NAND2 at SS, for the own reach check: the gate
 # at the slew that the detour gives its input, the detour per um of

@@ -124,3 +124,17 @@ SPARE_LIST := doc/spare_clusters.rst
 .PHONY: spare-list
 spare-list: spare-final
 	python3 flow/spare_list.py --def $(SPARE_FINAL_DEF) --out $(SPARE_LIST)
+
+# ----------------------------------------------------------------------------
+# Picture with the spare clusters marked
+# ----------------------------------------------------------------------------
+
+SPARE_IMAGE := $(SPARE_PNR)/catamaran_enc_spare.png
+.PHONY: spare-image-clusters
+
+$(SPARE_IMAGE): $(SPARE_FINAL_DEF) flow/image_eco.py
+	$(KLAYOUT_PYTHON) flow/image_eco.py --def $(SPARE_FINAL_DEF) --prefix spare_ --lefs $(README_IMAGE_LEFS) --out $@ \
+	    > $(basename $@).log 2>&1 || { tail -n 30 $(basename $@).log; exit 1; }
+
+spare-image-clusters: spare-final
+	@$(MAKE) --no-print-directory $(SPARE_IMAGE)

@@ -17,16 +17,7 @@ set db [ord::get_db]
 # Free row spans
 # ----------------------------------------------------------------------------
 
-# Each row is cut by the taps already placed in it and by the soft
-# blockages of the SRAM pin channels, which take no cells from placement.
-set channels {}
-foreach blockage [[block] getBlockages] {
-    if {[$blockage isSoft]} {
-        set box [$blockage getBBox]
-        lappend channels [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-    }
-}
-
+# Each row is cut by the taps already placed in it and by the SRAMs.
 set site_dbu [dbu $site_width]
 
 # Placed cells by the row that they start in; SRAMs apart, as they span rows
@@ -68,17 +59,14 @@ proc free_spans {box taken areas} {
     return $free
 }
 
-# Lattice clusters keep out of the channels. The channels' rows still count
-# for the reach, since legalization puts repair cells and registers of the
-# SRAM address and enable logic there, and a further cluster may go there.
+# Clusters may go into the SRAM pin channels, where legalization puts the
+# bank-select registers next to the SRAM pins that they drive.
 set rows {}
 foreach row [[block] getRows] {
     set box [$row getBBox]
     set taken [expr {[dict exists $placed [$box yMin]] ? [dict get $placed [$box yMin]] : {}}]
     lappend rows [dict create row $row y [$box yMin] height [expr {[$box yMax] - [$box yMin]}] \
-        origin [$box xMin] orient [$row getOrient] \
-        free [free_spans $box $taken [concat $macros $channels]] \
-        open [free_spans $box $taken $macros]]
+        origin [$box xMin] orient [$row getOrient] open [free_spans $box $taken $macros]]
 }
 
 # ----------------------------------------------------------------------------
@@ -97,10 +85,6 @@ foreach {role master_name} $spare_mix {
 }
 incr cluster_width [expr {$spare_gap_sites * $site_dbu}]
 
-# ----------------------------------------------------------------------------
-# Lattice
-# ----------------------------------------------------------------------------
-
 # Diamond lattice: rows of points a radius apart in y, two radii apart in
 # x, every other row shifted by one radius. Each point covers the diamond
 # of that radius around it, and the diamonds tile the plane.
@@ -108,18 +92,55 @@ set core [[block] getCoreArea]
 set radius [dbu $spare_lattice_radius]
 set reach  [dbu $spare_reach]
 
-# Row sites that a register may take, sampled every 20 sites (1.08 um)
-set sample_step [expr {20 * $site_dbu}]
+# ----------------------------------------------------------------------------
+# Trial placement
+# ----------------------------------------------------------------------------
+
+# The clusters follow the data flow. A global placement without them finds
+# where the registers, the SRAM inputs and the port cells lie, and is then
+# undone, so that the real placement starts from the state that it would
+# have had.
+global_placement -density $place_density
+
 set samples {}
-foreach entry $rows {
-    set y [expr {[dict get $entry y] + [dict get $entry height] / 2}]
-    foreach span [dict get $entry open] {
-        lassign $span x1 x2
-        for {set x [expr {$x1 + $site_dbu / 2}]} {$x < $x2} {incr x $sample_step} {
-            lappend samples [list $x $y]
+foreach inst [[block] getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock]} {
+        foreach iterm [$inst getITerms] {
+            if {[$iterm isInputSignal]} {
+                lassign [$iterm getAvgXY] found x y
+                if {$found} {
+                    lappend samples [list $x $y]
+                }
+            }
         }
+        continue
+    }
+    if {[$inst getPlacementStatus] ne "PLACED" || [string match $scan_excluded [$inst getName]]} {
+        continue
+    }
+    if {[$master findMTerm CLK] ne "NULL" && [$master findMTerm D] ne "NULL"} {
+        set box [$inst getBBox]
+        lappend samples [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
     }
 }
+foreach bterm [[block] getBTerms] {
+    if {[[$bterm getNet] getSigType] eq "SIGNAL"} {
+        set box [$bterm getBBox]
+        lappend samples [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+    }
+}
+
+foreach inst [[block] getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+        $inst setLocation 0 0
+        $inst setPlacementStatus NONE
+    }
+}
+
+# ----------------------------------------------------------------------------
+# Lattice
+# ----------------------------------------------------------------------------
 
 set x0 [expr {[$core xMin] + $radius / 2}]
 set y0 [expr {[$core yMin] + $radius / 2}]
@@ -202,7 +223,7 @@ proc take_span {entry x} {
         incr index
     }
     set x2 [expr {$x + $::cluster_width}]
-    foreach key {free open} {
+    foreach key {open} {
         set spans {}
         foreach span [dict get $entry $key] {
             lassign $span s1 s2
@@ -326,11 +347,13 @@ proc worst_reach {} {
 }
 
 # Where SRAMs, channels or taps pushed clusters off their lattice points,
-# a row site may be out of reach: a further cluster then goes to the worst
-# such site, channels allowed, until none is left.
+# a sample may be out of reach: a further cluster then goes to the worst
+# one, until every sample lies within the reach less the drift that the
+# real placement may add.
 set lattice_count [llength $clusters]
+set trial_reach [dbu [expr {$spare_reach - $spare_trial_drift}]]
 lassign [worst_reach] worst worst_at
-while {$worst > $reach} {
+while {$worst > $trial_reach} {
     if {[llength $clusters] > 2 * $lattice_count} {
         error "spares: the lattice leaves too many row sites out of reach"
     }
@@ -366,11 +389,11 @@ foreach cluster $clusters {
 close $report
 
 set cell_count [expr {[llength $clusters] * [llength $spare_mix] / 2}]
-puts [format "spares: %d clusters (%d on the lattice) of %d cells (%d cells), %.3f um wide; worst reach %.3f um at (%.3f, %.3f) over %d row samples" \
+puts [format "spares: %d clusters (%d on the lattice) of %d cells (%d cells), %.3f um wide; worst reach %.3f um at (%.3f, %.3f) over %d samples of the trial placement" \
     [llength $clusters] $lattice_count [expr {[llength $spare_mix] / 2}] $cell_count [microns $cluster_width] \
     [microns $worst] [microns [lindex $worst_at 0]] [microns [lindex $worst_at 1]] [llength $samples]]
-if {$worst > $reach} {
-    error [format "spares: a row site lies %.3f um from its nearest cluster, over the reach of %.3f um" \
+if {$worst > $trial_reach} {
+    error [format "spares: a sample lies %.3f um from its nearest cluster, over the reach of %.3f um less the drift" \
         [microns $worst] $spare_reach]
 }
 

@@ -262,3 +262,93 @@ margin set back to 1 ps still ended at 8.7 ps in the flow's final view,
 because routing added hold slack (run grade-3), so it fails no check. The
 own check ``check-grade-hold`` is seen to fail on a final log whose worst
 hold lies under the floor and on a missing log.
+
+5. Findings on the release 1.3 plan
+===================================
+
+The plan of the spare cells (the Catamaran-ENC specification, section 16)
+was reviewed against the requirements and the interface specification
+alone, by working concrete changes, the flow's stages, the checks and the
+router's capacity at a cluster through it, with the kit's Liberty and LEF
+figures. The routing capacity at a cluster, the tiling of the lattice,
+the spare leakage and the clock power held. The findings and their
+disposition are given in the following table. S5 and S7 depended on
+settings that the review did not see.
+
+====  ================================================  ==========  ==========================================  ============================================
+ID    Failing case                                      Severity    Fix                                         Covered by
+====  ================================================  ==========  ==========================================  ============================================
+S1    The reach of 15 um was derived from the           serious     Section 16.4 derives the cost from the      own check ``check-spare-reach`` and its bad
+      cluster's centre, from a gate at 20.5 ps and                  gate at its actual distance, the input      input (``test-spare-reach-check``), run
+      with no derate. A NAND2 at the cluster's end, at              slew and the derate (70 ps at 18.5 um),     release-1.3
+      the input slew that the detour gives it, with                 and release 1.3 repairs setup to 70 ps.
+      sign-off's derate, costs about 66 ps at the                   The own check times every endpoint of the
+      measured worst reach, against +51.6 ps on the                 final layout against its nearest spare
+      tightest edge.                                                gate.
+S2    A second change of one kind near the same         serious     Section 16.2 states that it costs about     ``fault_S2_second_cluster_change.patch``
+      registers takes the next cluster, up to 30 um                 102 ps. The own reach check reports how     (sign-off ``slack``), own reach check's
+      away, and fails the tightest edges of the plan                many endpoints of the layout would also     second-nearest count
+      by about 30 ps. A cluster holds two inverters,                take it.
+      and a set of changes can need up to five.
+S3    A 2:1 select on a 16-bit field needs 16 AO22      serious     Section 16.2 states the widest change       ``fault_S3_wide_select_change.patch``
+      cells, which lie up to 52 um away and cost about              served (about two bits in one stage) and    (sign-off ``slack``)
+      137 ps. SRAM inputs and ports were not in the                 that wider changes need more slack or new
+      reach check.                                                  base masks. The own reach check times
+                                                                    every endpoint, SRAM inputs and ports
+                                                                    included.
+S4    The tie net had the TIELO's instance name, which  serious     The tie net is ``spare_cNNN_low_net``.      sign-off ``gatesim``, ``equiv``, ``rtl``,
+      a Verilog reader refuses, so the gate-level                                                               ``structure``, ``power`` and ``ir`` (they
+      checks cannot read the netlist.                                                                           stopped on it in run spare-2), no planted
+                                                                                                                fault (see below)
+S5    One free site between spares breaks the flow's    serious     Two free sites between spares.              the flow's ``check_placement`` after the
+      padding of one site on each side, and                                                                     tree (it stopped the first layout)
+      legalization stops.
+S6    Nothing holds the later change to the base        serious     Section 16.7: the change starts from        sign-off ``frozen`` with ``base_layers`` at
+      layers: a rebuilt database or a repair in the                 release 1.3's final database, recorded by   that release, no check in release 1.3
+      change's script can add, move or remove a cell.               its SHA-256, and its configuration freezes
+                                                                    the base layers against it.
+S7    A fanout limit of 22 or less fails on the tie     serious     None needed: neither Liberty nor the        sign-off ``electrical`` (its note), run
+      nets, which repair leaves alone.                  if          constraints limit fanout.                   release-1.3
+S8    The plan's reason for clocking the spare          minor       Section 16.5 gives the reason: a tied       ``S8_spare_clock_tied`` fault (sign-off
+      flip-flops (unconstrained endpoints) is not what              clock makes an unclocked register.          ``constrained``)
+      the timer sees, since the tied pins carry a
+      constant.
+S9    A new register that must clear needs a reset      minor       Section 16.2 lists the NOR2 or AOI21 at D   none (documents)
+      gate, since no scan flip-flop has a reset.                    with the synchronized reset.
+S10   Global connection skips marked cells and nets.    minor       The spare stage joins the supplies before   sign-off ``grid``, run release-1.3
+                                                                    it marks the cells and tie nets.
+S11   The no-M1 rule was checked only at placement.     minor       The release checks run the floorplan check  own floorplan check on the routed DEF,
+                                                                    on the routed DEF.                          ``floorplan_wire_on_m1``
+S12   The layer table left out TEXT, P_SUB pin and Die  minor       Added to section 16.7.                      none (documents)
+      Area.
+S13   A cluster holds 1.458 um2, not 1.473 um2, and     minor       Corrected. The cost table counts the SRAMs  run release-1.3
+      the cost table had no clock rows.                             in the utilization and gives the clock
+                                                                    rows.
+S14   The chain check holds every scan flip-flop to a   minor       The floorplan check leaves the spares out   own floorplan check and
+      chain, and the spares are on none.                            of the chain rule and checks their tied SI  ``floorplan_broken_chain``
+                                                                    and SE. An ordinary flip-flop off its
+                                                                    chain still fails it.
+S15   The plan did not name the net that the spare      minor       Section 16.5 names the clock mux's output   own clock check (every sink, spares
+      clocks join, and a new register on the ungated                and states the skew against gated           included)
+      branch sees the gates' delay as skew.                         registers that a change must time.
+S16   The spare flip-flops carry no dont-touch mark     minor       The floorplan check runs on the final       own floorplan check,
+      and could be removed or resized after the tree.               layout and holds every spare to the spare   ``spares_missing_cluster``,
+                                                                    stage's name, master, place and status.     ``spares_moved_cell``
+S17   The equivalence proof of the placed netlist       minor       The proof takes the spare flip-flops as     ``make spare-equivalence`` (CI), sign-off
+      carries registers that the RTL lacks.                         dropped instances and passes.               ``equiv``
+S18   A change that cuts a functional net can leave     minor       Section 16.5 states that every former load  the change's sign-off ``structure``
+      former loads undriven.                                        stays driven.
+====  ================================================  ==========  ==========================================  ============================================
+
+The faults of S2 and S3 add the delay of the change that the plan does
+not serve to the setup uncertainty, in a copy of the grade's functional
+constraints, and sign-off's slack check must fail on them. They stand for
+the routed change, which sign-off can judge only once it is made. S1 has
+no planted fault, because the fix keeps the slack that the change needs,
+so a change at the reach passes; the own reach check fails on the final
+layout with the clusters near the tightest endpoint taken away. S4 has no
+planted fault either: sign-off's checks stop with an error on a netlist
+that a reader refuses, and an error is no catch. S5 is caught by the
+flow, before sign-off, and S6 belongs to the release that makes the
+change. The fault of S8 moves one spare clock pin to its tie net in a
+copy of the final DEF.

@@ -580,3 +580,69 @@ the reference pin of an output delay differently (run correlation-1,
 sections 4 and 5). On the layout of run grade-2 this report read the
 descriptor inputs' hold at FF 5.8 ps below sign-off's (+4.5 against
 +10.3 ps).
+
+11. Release 1.3
+===============
+
+11.1 What changes for the neighbours
+------------------------------------
+
+Release 1.3 is release 1.2 laid out again with clusters of spare cells
+(the Catamaran-ENC specification, section 16). Its function, clock, port
+budgets, abstract, pins, outline, bump openings and grid are those of
+release 1.2, and its LEF equals release 1.1's line for line
+(``make check-spare-views``). Every cell and the clock tree are new, so
+the Liberty models, netlist, SPEF, SDCs and scan-chain view must be taken
+from release 1.3 (``make spare-views``, in ``build/spare/pnr/views``). The
+netlist holds the spare cells, whose outputs drive nothing. The scan
+chains are those of release 1.2 in length, 374 and 375 flip-flops, and no
+spare flip-flop is on a chain.
+
+11.2 Spare cells for the next change
+------------------------------------
+
+The block holds 97 clusters of 13 cells, 1,261 spare cells in all, on a
+lattice over the places of the registers, SRAM inputs and ports, which
+puts every register within 15 um, centre to centre, of a cluster. Each cluster lies in one row, west to east, in the order of the
+following table, with two free sites between cells. Every cell is fixed
+and named ``spare_cNNN_ROLE``.
+
+=====  =======================  ======================================
+Role   Cell                     Connection
+=====  =======================  ======================================
+nand   NAND2x1_ASAP7_75t_L      A, B to the tie net
+nor    NOR2x1_ASAP7_75t_L       A, B to the tie net
+xnor   XNOR2x1_ASAP7_75t_L      A, B to the tie net
+aoi    AOI21x1_ASAP7_75t_L      A1, A2, B to the tie net
+inva   INVx2_ASAP7_75t_L        A to the tie net
+tielo  TIELOx1_ASAP7_75t_L      L drives ``spare_cNNN_low_net``
+tiehi  TIEHIx1_ASAP7_75t_L      H open, for inputs that a change ties
+                                high
+invb   INVx2_ASAP7_75t_L        A to the tie net
+oai    OAI21x1_ASAP7_75t_L      A1, A2, B to the tie net
+mux    AO22x1_ASAP7_75t_L       A1, A2, B1, B2 to the tie net
+buf    BUFx4f_ASAP7_75t_L       A to the tie net
+hold   HB1xp67_ASAP7_75t_R      A to the tie net
+flop   SDFHx1_ASAP7_75t_L       D, SE, SI to the tie net, CLK on a
+                                leaf of the ungated clock tree
+=====  =======================  ======================================
+
+Every output is open. A change frees an input by cutting its branch of
+the tie net, and ties each input that it leaves unused to the cluster's
+TIEHI or TIELO. It changes only V1 to M7 and leaves every cell, its
+implants and M1 as they are (specification, section 16.7). The change
+starts from release 1.3's final database and freezes its base layers in
+sign-off. A change through the nearest spare NAND2 fits the slack of every
+endpoint of the layout at SS (own check ``check-spare-reach``). A second
+change of one kind near the same registers, or a select wider than about
+two bits in one stage, may not (specification, section 16.2). A new
+register taken from a spare flip-flop that must clear needs a NOR2 or
+AOI21 at D with the synchronized reset, and it is clocked from the
+ungated branch, so its skew against gated registers must be timed.
+
+The clusters are listed in the following table, generated from the final
+DEF of release 1.3 by ``make spare-list``: the west end of each cluster,
+its row, the orientation of its cells, its tie net and the clock net of
+its flip-flop.
+
+.. include:: spare_clusters.rst

@@ -1216,3 +1216,287 @@ buffers, before it builds the enable tree. The routed layout is extracted
 and timed as sign-off does it (run correlation-1). In run grade-3 the tree
 had a latest arrival of 297.5 ps at SS and 186.5 ps at FF, with spreads of
 28.2 and 27.1 ps in the flow, within the limits of section 6.3.
+
+16. Release 1.3, spare cells
+============================
+
+16.1 Release
+------------
+
+The chip takes one database of this block to tape-out. A fault or a small
+change of the requirements found after the base masks are made can then be
+fixed only in the metal and via masks, with cells that were placed
+beforehand. Release 1.3 is release 1.2 laid out again with clusters of
+spare cells. Its function, testbench, constraints, targets, outline, pins,
+pin order, bump openings and grid are those of release 1.2, and its
+netlist is the grade's synthesized netlist. The spare cells are added in
+the layout, in a stage between the scan flip-flops and global placement
+that a setting turns on for this release alone. Release 1.3 is signed off
+with its own configuration, which includes the locked limits of the grade.
+
+16.2 Changes served
+-------------------
+
+A small metal-only change of this design touches one or two registers of
+one pipeline stage. The cells that each kind of change needs are given in
+the following table, and one cluster holds enough for one change of any
+kind. The cluster's two inverters serve the two changes that need one
+most often, so a change that needs a third takes it from the next
+cluster.
+
+=====================================  ==========================================================
+Change                                 Spare cells used
+=====================================  ==========================================================
+Two-input function at a register's D   NAND2, NOR2 or XNOR2, with an inverter for AND, OR or XOR
+Function of three inputs               AOI21 or OAI21, with an inverter
+2:1 select on a bus bit                AO22, with an inverter for the inverted select
+Inverted enable or polarity fix        Inverter
+New register with clock and scan       Scan flip-flop (its output is QN, so an inverter may
+                                       follow), and a NOR2 or AOI21 at D with the synchronized
+                                       reset where the register must clear, because no scan
+                                       flip-flop of the kit has a reset
+Drive fix on a routed net              BUFx4f
+Hold fix on a routed net               HB1 delay cell
+Constant at a freed input              TIEHI or TIELO of the cluster
+=====================================  ==========================================================
+
+The change must fit the slack of the edge that it lands on, at SS and
+with sign-off's derate. Section 16.4 derives the slack that every edge of
+release 1.3 keeps for one change through the nearest cluster. The
+following changes do not fit the tightest edges, and need more slack
+there than release 1.3 keeps, or new base masks:
+
+- A second change of the same kind near the same registers, through the
+  next cluster up to 30 um away, costs about 102 ps.
+- A select on a bus wider than about two bits in one stage takes its AO22
+  cells from clusters up to 52 um away on a 16-bit field, which costs
+  about 137 ps.
+- A change that needs two cells in series (a gate and an inverter) costs
+  about 17 ps more than a single gate.
+
+16.3 Mix
+--------
+
+Each cluster holds the thirteen cells of the following table in one row,
+west to east, with two free sites between neighbours, because the flow's
+legalization pads every cell by one site on each side from the clock tree
+on and a padded spare must not overlap the padding of the next. The logic
+cells are LVT, because a metal-only change cannot change a threshold voltage and
+the tightest edges of the grade need the faster flavour. The delay cell
+is RVT, which gives more delay for a hold fix. A cluster is 6.912 um wide
+with its free sites and holds 1.458 um2 of cells.
+
+=====  =======================  =========  ======================================
+Role   Cell                     Width, um  Inputs now
+=====  =======================  =========  ======================================
+nand   NAND2x1_ASAP7_75t_L      0.324      A, B to TIELO
+nor    NOR2x1_ASAP7_75t_L       0.324      A, B to TIELO
+xnor   XNOR2x1_ASAP7_75t_L      0.648      A, B to TIELO
+aoi    AOI21x1_ASAP7_75t_L      0.432      A1, A2, B to TIELO
+inva   INVx2_ASAP7_75t_L        0.216      A to TIELO
+tielo  TIELOx1_ASAP7_75t_L      0.162      drives the cluster's tie net
+tiehi  TIEHIx1_ASAP7_75t_L      0.162      output open, for the change
+invb   INVx2_ASAP7_75t_L        0.216      A to TIELO
+oai    OAI21x1_ASAP7_75t_L      0.432      A1, A2, B to TIELO
+mux    AO22x1_ASAP7_75t_L       0.486      A1, A2, B1, B2 to TIELO
+buf    BUFx4f_ASAP7_75t_L       0.432      A to TIELO
+hold   HB1xp67_ASAP7_75t_R      0.216      A to TIELO
+flop   SDFHx1_ASAP7_75t_L       1.350      D, SE, SI to TIELO, CLK on the tree
+=====  =======================  =========  ======================================
+
+Every output stays open. The instances are named
+``spare_cNNN_ROLE``, with NNN the cluster's number, and the tie net
+``spare_cNNN_low_net``, so that a later flow finds them by name. The net
+must not share the TIELO's instance name, which a netlist reader refuses
+(run spare-2).
+
+16.4 Reach and placement
+------------------------
+
+The reach is the distance, centre to centre and in Manhattan measure,
+from a register to the nearest cluster. A change that puts a spare gate
+on a path adds the gate and a detour of twice the distance from the
+endpoint to the gate, once driven by the path's own cell and once by the
+spare. The gate lies up to 3.5 um from its cluster's centre. The parts at
+SS are given in the following table.
+
+===================================================  ===========================
+Part                                                 Delay at SS
+===================================================  ===========================
+NAND2x1 LVT into 1.4 fF, at the 55 ps input slew     30 ps
+that the first leg gives it
+Detour wire at 0.173 fF/um, x1 drivers of 5.1 to     2.0 ps per um of distance
+6.5 ps/fF, both legs
+Sign-off's derate                                    5%
+===================================================  ===========================
+
+A change through a gate at 18.5 um (a reach of 15 um and half a cluster)
+therefore costs 1.05 x (30 + 2.0 x 18.5) = 70 ps. The grade's tightest
+edges keep less: the ingress register has +51.9 ps from the descriptor
+inputs and the merge register +56.3 ps in the flow, and sign-off's worst
+path has +51.6 ps (section 15.4). Release 1.3 therefore keeps 70 ps on
+every edge, rather than shrinking the reach, which at the grade's slack
+would be under 8 um and need about four times the clusters. The reach of
+15 um sets the lattice below.
+
+The spare cells go down before global placement, so the stage first runs
+a trial global placement without them, takes the places of the registers,
+the SRAM input pins and the ports from it, and undoes it. The clusters
+follow that data flow: ingress, stages 1 to 3, merge, fixup, aligner and
+holding queue in the band between the SRAM rows and along the east edge,
+and the SRAM address and enable logic next to the SRAM pins, in the pin
+channels too, where legalization puts bank-select registers (eight of them
+up to 27 um from the nearest cluster when the clusters kept out of the
+channels, run spare-2). The clusters sit on a diamond lattice of 13 um
+radius: rows of points 13 um apart in y, 26 um apart in x, every other row
+shifted by 13 um. Each point covers the diamond of 13 um around it, and a
+point is kept where some sample of the trial placement has it as its
+nearest point. Where an SRAM or a tap pushes a cluster off its point, a
+further cluster goes to the sample that is then worst, until every sample
+lies within 13.5 um, which leaves 1.5 um for the real placement to move a
+register. The own floorplan check holds every register of the final
+layout to the reach of 15 um. A lattice over every row site instead gave
+147 clusters, 69 of which had no register within 15 um, in the SRAM
+channels and the west strip, where no logic lies (run spare-4). The trial placement gives 88
+clusters on the lattice and 9 more from the fill, 97 clusters of 13 cells
+(1,261 cells), with a worst reach of 13.2 um over 8,452 samples (run
+spare-5).
+
+The spare cells are placed fixed, in the orientation of their row, before
+global placement. The combinational cells, the tie cells and the tie nets
+are marked dont-touch, so that repair and timing optimization never
+resize, buffer or remove them. Repair would otherwise split a tie net
+with many pins, and reports that it left each of them alone. The
+flip-flops stay free of that mark, because the tree builder stops on a
+dont-touch sink, and their fixed status holds them in place. Scan
+stitching skips them.
+
+The reach holds only while every edge keeps the 70 ps of the derivation.
+Repair in the flow aims at zero slack, so the first layout with spares
+ended with +28.6 ps at the ingress edge and +49.5 ps at the fixup edge
+(run spare-1), where a change at the reach would fail. Release 1.3
+therefore repairs setup to 70 ps from placement to global routing. The
+own check ``check-spare-reach`` times the final layout at SS and, for
+every endpoint, subtracts the cost of a change through the nearest spare
+NAND2 at its actual distance. It fails if any endpoint is left short, and
+reports how many would also take a change through the second-nearest
+gate.
+
+16.5 Connections
+----------------
+
+Each input is tied to the cluster's TIELO through the tie net, which the
+router reaches by a V1 via on the cell's M1 pin. A change cuts the branch
+of the input that it uses and ties any input that it leaves unused to the
+cluster's TIEHI or TIELO, so that no input floats. A change that cuts a
+functional net must also leave every former load of it driven. The two
+choices for the spare flip-flops are compared in the following table.
+
+=========================  ==================================  ==================================
+Cost                       Clock and scan now                  Clock now, scan at the change
+=========================  ==================================  ==================================
+Clock load                 97 more sinks, 1.6% of 6,000         the same
+Clock power                about 0.2 mW at 1.25 GHz             the same
+Skew                       the tree balances them with the     the same
+                           others
+Shift length               about 6 more flip-flops in each     unchanged
+                           of the 16 chains (1.6%)
+Wires now                  a scan link and an enable branch    none
+                           into every cluster
+At the change              the flip-flop is already in a       two more connections (SI from the
+                           chain                               chain, SE from its enable net)
+=========================  ==================================  ==================================
+
+A flip-flop whose clock is tied would be an unclocked register, which
+sign-off's check of the constraints refuses (a planted fault shows it,
+design review section 5), so the clock is connected now in either case.
+The tied D, SE and SI pins carry the TIELO's constant, so the timer
+checks no path into them. The spare flip-flops join the net of the clock
+mux's output, ahead of every clock gate, and the tree builder puts them
+on the leaves of the ungated branch near each cluster. Their scan pins
+stay tied. The chains keep their length and their order, and the change
+that uses a spare flip-flop links it into the chain next to it. Note that
+a new register fed from the ungated branch sees the gates' insertion delay
+as skew against gated registers, which the change must time.
+
+16.6 Checks
+-----------
+
+The spare cells meet the flow's and sign-off's checks as follows. No
+timing exception is added for them.
+
+- The flip-flops are clocked, and their tied pins carry a constant, so no
+  endpoint is unconstrained and no path starts at a spare.
+- Every spare cell joins VDD and VSS by the global connection of the
+  stage, before the dont-touch marks, and the supply checks see them as
+  any other cell.
+- The spare outputs drive nothing, so equivalence of the placed and the
+  final netlist with the RTL compares no point that they reach. The
+  flip-flops are registers that drive nothing.
+- The four-state reset simulation loads D = 0 into every spare flip-flop
+  at the first clock edge.
+- Sign-off's electrical check sees each TIELO with 23 input pins and 7 um
+  of wire. Neither Liberty nor the constraints limit fanout, and the tie
+  cells have no capacitance limit. Its LVS, power and IR checks see the
+  spares as cells of the layout.
+- The own floorplan check counts the spare cells by type and checks
+  their names, fixed status, place and orientation against the spare
+  stage's DEF, their ties and clocks, and the reach of every register of
+  the datapath. It reads the routed DEF, on which it also finds any M1
+  signal wire. It must fail on a missing cluster and on a moved spare
+  cell.
+- The own reach check (section 16.4) must fail on the final layout with
+  every other cluster taken away.
+
+16.7 Base layers
+----------------
+
+The kit's layer map gives the layers of the following table. A metal-only
+change may alter the routing layers above the cells and their vias, and
+must leave the cells, their implants and their first metal as they are.
+The block's stack ends at M7, so V7 to M9 carry nothing.
+
+===========================================================  =================================
+Layers                                                       At a metal-only change
+===========================================================  =================================
+well, fin, Gate, Dummy, GCut, Active, Nselect, Pselect       unchanged
+SDT, LVT, SLVT, SRAMVT, SRAMDRC, BOUNDARY, P_SUB pin         unchanged
+LIG, LISD, V0, M1                                            unchanged
+TEXT, Die Area                                               unchanged
+V1, M2, V2, M3, V3, M4, V4, M5, V5, M6, V6, M7               may change
+V7, M8, V8, M9, V9                                           empty, stay empty
+===========================================================  =================================
+
+M1 holds the cells' own wiring and pins, and the rails. The signal router
+draws no M1 wire in this block (the floorplan check on the routed DEF),
+so every connection to a spare cell's pin is a V1 via and M2 wire that a
+change can remove or add. The release that makes the change starts from
+release 1.3's final database, whose SHA-256 the release record gives, and
+its sign-off configuration freezes the base layers against it (sign-off's
+``frozen`` check with ``base_layers``), so that no cell is added, moved,
+resized or removed.
+
+16.8 Cost
+---------
+
+The cost of the spare cells against release 1.2 is planned in the
+following table, with the SRAMs counted in the utilization. Measured
+figures are given in run release-1.3.
+
+==========================  =============  =========================================
+Figure                      Release 1.2    Release 1.3, planned
+==========================  =============  =========================================
+Cells placed                29,951         about 31,300, of which 1,261 spare
+Cell area                   4,545 um2      about 4,700 um2, of which 141 um2 spare
+Utilization                 49.5%          about 50.0%
+Leakage at TT               1.17 mW        about 1.2 mW
+Clock sinks                 6,000          6,097
+Clock insertion, skew       297.7, 28.2    within the limits of 350 and 80 ps
+(flow, SS)
+Clock power                 3.2 mW         about 3.5 mW
+Placement density           0.50           0.50
+Hold cells                  2,364          about the same
+Setup                       +51.6 ps       at least +70 ps, from the repair
+                                           margin of section 16.4
+Hold at FF                  +9.9 ps        at least 5 ps
+==========================  =============  =========================================

@@ -499,7 +499,10 @@ base-checks: $(FINAL_GDS) $(FINAL_DEF) $(PNR_BUILD)/final.v
 	    check-targets check-view-sdc test-view-sdc-check views hold-census port-slack stage-slack image
 
 # $(call signoff_run,CONFIG,NAME) runs the command on CONFIG and keeps its
-# output and exit status under SIGNOFF_LOGS/NAME.
+# output and exit status under SIGNOFF_LOGS/NAME. SIGNOFF_SPARE_ARGS adds
+# options to release 1.3's run alone, such as --record, because the runs
+# side by side must not write runs/signoff.csv at once.
+SIGNOFF_SPARE_ARGS ?=
 signoff_run = signoff run $(1) $(SIGNOFF_ARGS) > $(SIGNOFF_LOGS)/$(2).log 2>&1; \
     echo $$? > $(SIGNOFF_LOGS)/$(2).status; echo "$(2): $$(tail -n 1 $(SIGNOFF_LOGS)/$(2).log)"
 
@@ -513,7 +516,7 @@ signoff: layouts
 	@rm -rf $(SIGNOFF_LOGS) && mkdir -p $(SIGNOFF_LOGS)
 	@{ $(call signoff_run,$(SIGNOFF_CONFIG),base); $(call signoff_run,$(ECO_SIGNOFF_CONFIG),eco); } & \
 	{ $(call signoff_run,$(GRADE_SIGNOFF_CONFIG),grade); } & \
-	{ $(call signoff_run,$(SPARE_SIGNOFF_CONFIG),spare); } & \
+	{ $(call signoff_run,$(SPARE_SIGNOFF_CONFIG) $(SIGNOFF_SPARE_ARGS),spare); } & \
 	{ $(call checks_run,base-checks,base-checks); $(call checks_run,eco-checks,eco-checks); \
 	  $(call checks_run,grade-checks,grade-checks); $(call checks_run,spare-checks,spare-checks); } ; \
 	wait

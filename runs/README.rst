@@ -36,6 +36,11 @@ grade-1      GDS (1.2, 800 ps)    +26       0         +1        0         0     
 grade-2      GDS (1.2)            +26       0         +9        0         0      4,750
 grade-3      GDS (1.2)            +51       0         +10       0         0      4,784
 release-1.2  SIGNOFF PASS         +52       0         +10       0         0      4,545
+spare-1      GDS (1.3, margin 0)  +35       0         +11       0         0      4,878
+spare-2      GDS (1.3, 50 ps)     +53       0         +11       0         0      n/a
+spare-3      GDS (1.3, channels)  +62       0         +9        0         0      5,061
+spare-4      whole sign-off       +70       0         +11       0         0      4,749
+spare-5      GDS (1.3, trial)     +77       0         +10       0         0      4,927
 ===========  ===================  ========  ========  ========  ========  =====  ==========
 
 The synthesis figures of syn-1 are the timer's report with ideal clocks and
@@ -54,4 +59,8 @@ release-1.1 and release-1.2 give sign-off's figures. The grade runs are release 
 800 ps, with the layout tool's figures of the final stage; from grade-2 on
 its routed layout is extracted by OpenROAD, as sign-off extracts it.
 Correlation-1 compares the flow's timer with sign-off's on the layouts of
-releases 1.0, 1.1 and 1.2 and made no layout of its own.
+releases 1.0, 1.1 and 1.2 and made no layout of its own. The spare runs are
+release 1.3 (release 1.2 with spare cells), with the layout tool's figures
+of the final stage, and spare-4 gives sign-off's figures of its whole run.
+Spare-2 was laid out in the folder that spare-4 used later, and its cell
+area was not kept.

@@ -13,14 +13,17 @@ fields, writes the IPv4 length and checksum, UDP and IPv6 lengths and the UDP
 source port, appends the NSH (MD type 2), and hands the end-justified header to
 the egress deparser on a 1,024-bit bus. Table writes and read-backs travel in
 the same stream. It is one flat level, `catamaran_enc`, on ASAP7 with M8 and M9
-removed from the stack, at 1.0 GHz, and at 1.25 GHz in release 1.2.
+removed from the stack, at 1.0 GHz, and at 1.25 GHz in releases 1.2 and
+1.3. Release 1.3 holds spare cells for a later metal-only change.
 
 ![Routed layout of run route-3 at small size: the five template banks along the north edge and the four next-hop banks along the south edge, named; the units in colour in the band between them, with the holding queue along the east edge; the resolver pins on the west edge and the deparser pins on the east edge; the supply grid left out](runs/images/catamaran_enc_readme.png)
 
 The picture is drawn by `flow/image_readme.py` from the routed DEF of run
 route-3. The full routed picture with the M5 to M7 grid is
 `runs/images/catamaran_enc_routed.png`, and the same picture of release 1.2
-is `runs/images/catamaran_enc_1250mhz.png`.
+is `runs/images/catamaran_enc_1250mhz.png`. The cells of release 1.3, with
+its spare clusters marked in red, are drawn in
+`runs/images/catamaran_enc_spare.png` (run spare-5).
 
 ## Releases
 
@@ -29,36 +32,39 @@ is `runs/images/catamaran_enc_1250mhz.png`.
 | 1.0 | the block at 1.0 GHz | signed off | 975b48a (`v1.0`), release-1.0 |
 | 1.1 | 1.0 with the outer IPv6 flow label, as a functional ECO on its routed layout | signed off | fca9498 (`v1.1`), release-1.1 |
 | 1.2 | 1.1 at 1.25 GHz, from synthesis, in the same outline and pins | signed off | bae2ab0 (`v1.2`), release-1.2 |
+| 1.3 | 1.2 laid out again with 97 clusters of spare cells | open: release run not yet made | spare-5 |
 
-All three build and sign off from one checkout: `make signoff` rebuilds
+All four build and sign off from one checkout: `make signoff` rebuilds
 release 1.0 (final DEF SHA-256 c60bcf31...), the 1.1 ECO on it (final DEF
-9737dab7...) and the 1.2 grade, and runs the sign-off command whole on
-`signoff/catamaran_enc.toml`, `signoff/catamaran_enc_eco.toml` and
-`signoff/catamaran_enc_1250mhz.toml`, each with its own locked limits, and
-the project's own checks on all three layouts.
+9737dab7...), the 1.2 grade (final DEF 8aa8bbc1...) and release 1.3, and
+runs the sign-off command whole on `signoff/catamaran_enc.toml`,
+`signoff/catamaran_enc_eco.toml`, `signoff/catamaran_enc_1250mhz.toml` and
+`signoff/catamaran_enc_spare.toml`, each with its own locked limits, and
+the project's own checks on all four layouts.
 
 ## Targets and results
 
 Each target of the specification is given against the measured figure of
 each release, from sign-off's whole run of it unless the row names the
-layout tool (release-1.0, release-1.1 and release-1.2 in `runs/`). Release
-1.2 has its own clock, port budgets and SRAM power in its locked limits.
+layout tool (release-1.0, release-1.1 and release-1.2 in `runs/`, and
+spare-5 for release 1.3). Releases 1.2 and 1.3 have their own clock, port
+budgets and SRAM power in their locked limits.
 
-| Target | 1.0 | 1.1 | 1.2 |
-|---|---|---|---|
-| Core clock at SS (0.63 V, 100 C), setup slack >= 0 | 1.0 GHz: +115.0 ps | 1.0 GHz: +50.9 ps | 1.25 GHz: +51.6 ps |
-| Hold at FF >= 0 (1.2: >= 5 ps, goal) | +8.0 ps | +8.0 ps | +9.9 ps |
-| Port budgets outside, desc / hdr | 400 / 500 ps | 400 / 500 ps | 320 / 400 ps |
-| Clock insertion delay <= 350 ps, skew <= 80 ps (flow, SS) | 300.7 / 33.1 ps | 318.2 / 49.1 ps | 297.5 / 28.2 ps |
-| Throughput, 1 header per cycle | 1.000 | 1.000 | 1.000 |
-| Latency <= 10 cycles | 7 | 7 | 7 |
-| SLVT share <= 35% of cells (own check) | 0.27% | 0.28% | 1.34% |
-| Die area <= 36,600 um2, aspect 1:1.5 | 36,548.9 um2 | same outline | same outline |
-| Cells <= 47,000 (synthesized / placed) | 23,392 / 27,989 | 24,501 / 29,237 | 24,411 / 29,951 |
-| Grid tracks on M6 / M7 <= 25% (own check) | 21.4% / 22.8% | same grid | same grid |
-| Signals M2 to M7, nothing on V7 and above | yes | yes | yes |
-| Static IR drop <= 3% per rail | 1.28% | 1.45% | 1.64% |
-| Power on the workload (estimate) | 78.95 mW | 79.99 mW | 99.33 mW |
+| Target | 1.0 | 1.1 | 1.2 | 1.3 |
+|---|---|---|---|---|
+| Core clock at SS (0.63 V, 100 C), setup slack >= 0 | 1.0 GHz: +115.0 ps | 1.0 GHz: +50.9 ps | 1.25 GHz: +51.6 ps | 1.25 GHz: +70.2 ps |
+| Hold at FF >= 0 (1.2, 1.3: >= 5 ps, goal) | +8.0 ps | +8.0 ps | +9.9 ps | +10.9 ps |
+| Port budgets outside, desc / hdr | 400 / 500 ps | 400 / 500 ps | 320 / 400 ps | 320 / 400 ps |
+| Clock insertion delay <= 350 ps, skew <= 80 ps (flow, SS) | 300.7 / 33.1 ps | 318.2 / 49.1 ps | 297.5 / 28.2 ps | 310.4 / 39.0 ps |
+| Throughput, 1 header per cycle | 1.000 | 1.000 | 1.000 | 1.000 |
+| Latency <= 10 cycles | 7 | 7 | 7 | 7 |
+| SLVT share <= 35% of cells (own check) | 0.27% | 0.28% | 1.34% | 2.9% |
+| Die area <= 36,600 um2, aspect 1:1.5 | 36,548.9 um2 | same outline | same outline | same outline |
+| Cells <= 47,000 (synthesized / placed) | 23,392 / 27,989 | 24,501 / 29,237 | 24,411 / 29,951 | 24,411 / 31,888 (1,911 spare) |
+| Grid tracks on M6 / M7 <= 25% (own check) | 21.4% / 22.8% | same grid | same grid | same grid |
+| Signals M2 to M7, nothing on V7 and above | yes | yes | yes | yes |
+| Static IR drop <= 3% per rail | 1.28% | 1.45% | 1.64% | 1.65% |
+| Power on the workload (estimate) | 78.95 mW | 79.99 mW | 99.33 mW | 99.92 mW |
 
 The requirements estimate about 50,000 instances. The design synthesizes to
 about 23,400 (release 1.0), because no beat reaches output lanes 0 to 45 and
@@ -75,19 +81,27 @@ drop rest on the SRAM's typical-only view and are estimates.
 - LVS traces metal and vias only, because the kit has no LVS deck.
 - Equivalence is proved with `scan_en` at 0 and the scan outputs left out;
   the shift through every chain is an own check.
-- Flat timing with a chip was not run. Release 1.2 keeps 5 ps of hold for
-  it; releases 1.0 and 1.1 keep none beyond their +8.0 ps.
+- Flat timing with a chip was not run. Releases 1.2 and 1.3 keep 5 ps of
+  hold for it; releases 1.0 and 1.1 keep none beyond their +8.0 ps.
+- The spare cells of release 1.3 serve one small change through the
+  nearest cluster on every edge. A second change of one kind near the same
+  registers, or a select wider than about two bits in one stage, may need
+  new base masks (specification, section 16.2).
 - Mutants that survive a draw change no port in any bench cycle or cannot
   be reached; each is named in its release record.
 
 ## CI
 
-`.ci/run` runs on every landing: the testbench in both simulators and
-sign-off's lock, design, bench, mutant and coverage checks for releases 1.0
-and 1.1, and for each of releases 1.0 and 1.2 synthesis, floorplan, global
-placement and scan chains, the equivalence of the placed netlist with the
-RTL and sign-off's early run; for release 1.0 also the floorplan, scan and
-reset checks and their bad inputs.
+`.ci/run` runs on every landing. For each release it runs:
+
+| Release | CI steps |
+|---|---|
+| 1.0 | testbench in both simulators; sign-off's lock, design, bench, mutant and coverage checks; synthesis, floorplan, global placement and scan chains; equivalence of the placed netlist; sign-off's early run; floorplan, scan and reset checks and their bad inputs |
+| 1.1 | patched testbench in both simulators; sign-off's lock, design, bench, mutant and coverage checks |
+| 1.2 | synthesis, floorplan, global placement and scan chains; equivalence of the placed netlist; sign-off's early run |
+| 1.3 | floorplan, spare cells, global placement and scan chains from the grade's synthesis; equivalence of the placed netlist; sign-off's early run; the floorplan check with the spare cells on the legalized placement, and its bad inputs |
+
+The routed layouts and the whole sign-off runs are left to `make signoff`.
 
 ## Use
 
@@ -101,23 +115,28 @@ placement and scan chains), `make gds` (clock tree, routing, ECO, fill and
 GDS), `make views` (hand-off views), `make check-view-sdc` (hand-off SDCs
 against the committed constraints), `make hold-census` (hold cells and
 slack by endpoint class), `make port-slack` (worst slack of each port group
-and the clock arrival at each corner), `make image` (pictures), `make mutant-ports` (the surviving mutant at the
-ports),
+and the clock arrival at each corner), `make image` (pictures),
+`make mutant-ports` (the surviving mutant at the ports),
 `make equivalence`, the own checks
 `make check-floorplan check-scan check-reset-x check-targets`, and
-`make signoff`, which rebuilds everything and runs the whole sign-off and
+`make signoff`, which rebuilds every layout and runs the whole sign-off and
 the own checks of every release. Release 1.1 has `make eco-test` (the
 patched bench), `make eco-gds` (the ECO stages), `make eco-views`,
 `make eco-checks` and `make signoff-eco`. Release 1.2 runs the targets of
 release 1.0 with a `grade-` prefix (`make grade-test`, `make grade-gds`,
 `make grade-views`, `make grade-checks`) and `make signoff-grade`.
+Release 1.3 does the same with a `spare-` prefix on the grade's synthesis
+(`make spare-gds`, `make spare-views`, `make spare-checks`,
+`make spare-check-spare-reach`, `make spare-list`) and has
+`make signoff-spare`.
 
 ## Tools
 
 The project needs the installed sign-off command `signoff` (its
 configurations are `signoff/catamaran_enc.toml` for release 1.0,
 `signoff/catamaran_enc_eco.toml` for release 1.1 and
-`signoff/catamaran_enc_1250mhz.toml` for release 1.2, each including its
+`signoff/catamaran_enc_1250mhz.toml` for release 1.2 and
+`signoff/catamaran_enc_spare.toml` for release 1.3, each including its
 locked limits), Verilator,
 OpenROAD and KLayout, and four design tools for synthesis, place and route,
 simulation and equivalence. `tools/README.rst` names them, with their versions

@@ -309,10 +309,11 @@ S6    Nothing holds the later change to the base        serious     Section 16.7
                                                                     the base layers against it.
 S7    A fanout limit of 22 or less fails on the tie     serious     None needed: neither Liberty nor the        sign-off ``electrical`` (its note), run
       nets, which repair leaves alone.                  if          constraints limit fanout.                   release-1.3
-S8    The plan's reason for clocking the spare          minor       Section 16.5 gives the reason: a tied       ``S8_spare_clock_tied`` fault (sign-off
-      flip-flops (unconstrained endpoints) is not what              clock makes an unclocked register.          ``constrained``)
-      the timer sees, since the tied pins carry a
-      constant.
+S8    The plan's reason for clocking the spare          minor       Sign-off does not refuse it. Section 16.5   a copy with one spare clock tied passed
+      flip-flops (unconstrained endpoints) is not what              keeps the clocks on the tree for the        sign-off's ``constrained`` (run spare-4)
+      the timer sees, since the tied pins carry a                   change's sake and gives the cost.
+      constant, and whether sign-off refuses a tied
+      clock decides whether the sinks are needed.
 S9    A new register that must clear needs a reset      minor       Section 16.2 lists the NOR2 or AOI21 at D   none (documents)
       gate, since no scan flip-flop has a reset.                    with the synchronized reset.
 S10   Global connection skips marked cells and nets.    minor       The spare stage joins the supplies before   sign-off ``grid``, run release-1.3
@@ -350,5 +351,6 @@ layout with the clusters near the tightest endpoint taken away. S4 has no
 planted fault either: sign-off's checks stop with an error on a netlist
 that a reader refuses, and an error is no catch. S5 is caught by the
 flow, before sign-off, and S6 belongs to the release that makes the
-change. The fault of S8 moves one spare clock pin to its tie net in a
-copy of the final DEF.
+change. For S8, a copy of the final DEF with one spare clock pin moved to
+its tie net passed sign-off's ``constrained`` check, so it stands as a
+probe of the plan's reason and not as a fault.

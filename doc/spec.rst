@@ -1389,29 +1389,35 @@ Each input is tied to the cluster's TIELO through the tie net, which the
 router reaches by a V1 via on the cell's M1 pin. A change cuts the branch
 of the input that it uses and ties any input that it leaves unused to the
 cluster's TIEHI or TIELO, so that no input floats. A change that cuts a
-functional net must also leave every former load of it driven. The two
+functional net must also leave every former load of it driven. The three
 choices for the spare flip-flops are compared in the following table.
 
-=========================  ==================================  ==================================
-Cost                       Clock and scan now                  Clock now, scan at the change
-=========================  ==================================  ==================================
-Clock load                 97 more sinks, 1.6% of 6,000         the same
-Clock power                about 0.2 mW at 1.25 GHz             the same
-Skew                       the tree balances them with the     the same
-                           others
-Shift length               about 6 more flip-flops in each     unchanged
-                           of the 16 chains (1.6%)
-Wires now                  a scan link and an enable branch    none
-                           into every cluster
-At the change              the flip-flop is already in a       two more connections (SI from the
-                           chain                               chain, SE from its enable net)
-=========================  ==================================  ==================================
+=========================  ============================  ============================  ============================
+Cost                       Clock and scan now            Clock now, scan at the        Clock and scan at the
+                                                         change                        change
+=========================  ============================  ============================  ============================
+Clock load                 97 more sinks, 1.6% of 6,000  the same                      none
+Clock power                about 0.2 mW at 1.25 GHz      the same                      none
+Skew                       balanced by the tree          balanced by the tree          set by the leaf that the
+                                                                                       change reaches
+Shift length               about 6 more flip-flops in    unchanged                     unchanged
+                           each of the 16 chains (1.6%)
+Wires now                  a scan link and an enable     none                          none
+                           branch into every cluster
+At the change              the flip-flop is already in   two connections (SI from the  three connections, one of
+                           a chain                       chain, SE from its enable     them a clock wire to the
+                                                         net)                          nearest leaf
+=========================  ============================  ============================  ============================
 
-A flip-flop whose clock is tied would be an unclocked register, which
-sign-off's check of the constraints refuses (a planted fault shows it,
-design review section 5), so the clock is connected now in either case.
-The tied D, SE and SI pins carry the TIELO's constant, so the timer
-checks no path into them. The spare flip-flops join the net of the clock
+A spare flip-flop with its clock tied to the TIELO passes sign-off's
+check of the constraints, because the timer takes the tie's constant as a
+constant clock pin (a copy with one spare clock so tied passed that check,
+design review section 5). The clock is connected now all the same: the
+flip-flop then sits on a balanced leaf of the tree, so a change needs no
+clock wire, and the new register's clock arrival lies within the tree's
+skew before the change is made. The tied D, SE and SI pins carry the
+TIELO's constant, so the timer checks no path into them. The spare
+flip-flops join the net of the clock
 mux's output, ahead of every clock gate, and the tree builder puts them
 on the leaves of the ungated branch near each cluster. Their scan pins
 stay tied. The chains keep their length and their order, and the change
@@ -1426,7 +1432,8 @@ The spare cells meet the flow's and sign-off's checks as follows. No
 timing exception is added for them.
 
 - The flip-flops are clocked, and their tied pins carry a constant, so no
-  endpoint is unconstrained and no path starts at a spare.
+  endpoint is unconstrained and no path starts at a spare. A tied clock
+  would pass this check too (section 16.5).
 - Every spare cell joins VDD and VSS by the global connection of the
   stage, before the dont-touch marks, and the supply checks see them as
   any other cell.

@@ -53,10 +53,3 @@ fails = "slack"
 [[fault]]
 patch = "tests/cases/fault_S3_wide_select_change.patch"
 fails = "slack"
-
-# A spare flip-flop clocked from its tie net is an unclocked register,
-# which is why the spare clocks are on the tree.
-[[fault]]
-name  = "S8_spare_clock_tied"
-build = "python3 tests/cases/fault_S8_spare_clock_tied.py build/spare/pnr/final.def"
-fails = "constrained"

@@ -44,3 +44,18 @@ catamaran_enc_eco,setup_slack_ns,0.050915
 catamaran_enc_eco,synth_cells,24501
 catamaran_enc_eco,timed_endpoints,27823
 catamaran_enc_eco,wire_length_um,394898
+catamaran_enc_spare,bench_headers_per_cycle,1
+catamaran_enc_spare,bench_latency_cycles,7
+catamaran_enc_spare,cell_area_um2,4687.95
+catamaran_enc_spare,core_area_um2,35204.4
+catamaran_enc_spare,die_area_um2,36548.9
+catamaran_enc_spare,excepted_endpoints,34
+catamaran_enc_spare,exceptions,9
+catamaran_enc_spare,hold_slack_ns,0.010229
+catamaran_enc_spare,max_delays_ns,0.8
+catamaran_enc_spare,period_ns,0.8
+catamaran_enc_spare,power_mw,99.9474
+catamaran_enc_spare,setup_slack_ns,0.074487
+catamaran_enc_spare,synth_cells,24411
+catamaran_enc_spare,timed_endpoints,27823
+catamaran_enc_spare,wire_length_um,383158

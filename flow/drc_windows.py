@@ -18,6 +18,7 @@ parser.add_argument("--die", nargs=2, type=float, required=True, help="die width
 parser.add_argument("--window", type=float, default=10.0)
 parser.add_argument("--report", required=True)
 parser.add_argument("--def", dest="routed_def", help="routed DEF of the layout the draws were made on")
+parser.add_argument("--prefix", help="with --def, count the windows that hold instances of this name prefix")
 arguments = parser.parse_args()
 
 columns = math.ceil(arguments.die[0] / arguments.window - 1e-6)
@@ -53,6 +54,7 @@ def read_def(path):
     section = None
     macros = []
     cells = set()
+    prefixed = set()
     wires = {}
     statement = ""
     routed = False
@@ -88,6 +90,8 @@ def read_def(path):
                     window = window_of(x / scale, y / scale)
                     if window:
                         cells.add(window)
+                        if arguments.prefix and match.group(1).startswith(arguments.prefix):
+                            prefixed.add(window)
 
             # Wire points of regular nets. Only segment ends and vias count, so a
             # window that a long wire merely crosses still reads as free of wires.
@@ -111,7 +115,7 @@ def read_def(path):
             raise SystemExit(f"FAIL drc_windows: {path} has no {needed} section")
     if scale is None:
         raise SystemExit(f"FAIL drc_windows: {path} has no UNITS DISTANCE MICRONS")
-    return macros, cells, wires
+    return (macros, cells, wires), prefixed
 
 
 def classify(window, macros, cells, wires):
@@ -130,7 +134,11 @@ def classify(window, macros, cells, wires):
     return "cells, no signal wires" if window in cells else "straps and fill only"
 
 
-contents = read_def(arguments.routed_def) if arguments.routed_def else None
+contents, prefixed = read_def(arguments.routed_def) if arguments.routed_def else (None, set())
+if arguments.prefix and not arguments.routed_def:
+    raise SystemExit("drc_windows: --prefix needs --def")
+if arguments.prefix and not prefixed:
+    raise SystemExit(f"FAIL drc_windows: no instance named {arguments.prefix}* in {arguments.routed_def}")
 
 # Each window's GDS is the die clipped to the window and a small halo, and
 # keeps the die outline. Some layers run past the window (straps, pins),
@@ -195,6 +203,9 @@ with open(arguments.report, "w") as handle:
         for name in CLASSES:
             handle.write(f"{name:24s} {sum(classes[window] == name for window in missing):7d}"
                          f" {sum(classes[window] == name for window in covered):7d}\n")
+    if arguments.prefix:
+        handle.write(f"{'holds ' + arguments.prefix + '*':24s} {len(prefixed & set(missing)):7d}"
+                     f" {len(prefixed & set(covered)):7d}\n")
     for column, row in missing:
         line = (f"missing window x {column * width:.1f}-{(column + 1) * width:.1f} um,"
                 f" y {row * height:.1f}-{(row + 1) * height:.1f} um")
@@ -203,6 +214,8 @@ with open(arguments.report, "w") as handle:
             if name == "signal wires":
                 name += f" ({contents[2][(column, row)]} points)"
             line += f", {name}"
+            if (column, row) in prefixed:
+                line += f", {arguments.prefix}* cells"
         handle.write(line + "\n")
 print(open(arguments.report).read().split("\nmissing")[0])
 if failed:

@@ -109,7 +109,7 @@ $(SPARE_DRC_DIR)/seed_%/report.json: $(SPARE_PNR)/final.gds
 	    > $(SPARE_DRC_DIR)/seed_$*.log 2>&1; status=$$?; tail -n 4 $(SPARE_DRC_DIR)/seed_$*.log; exit $$status
 
 $(SPARE_DRC_DIR)/windows.rpt: $(SPARE_DRC_RUNS) flow/drc_windows.py
-	$(KLAYOUT_PYTHON) flow/drc_windows.py --die $(DIE_SIZE_UM) --report $@ \
+	$(KLAYOUT_PYTHON) flow/drc_windows.py --die $(DIE_SIZE_UM) --report $@ --def $(SPARE_FINAL_DEF) --prefix spare_ \
 	    --runs $(wildcard $(SPARE_DRC_BASE)) $(dir $(SPARE_DRC_RUNS))
 
 .PHONY: spare-drc-draws

@@ -1487,8 +1487,13 @@ resized or removed.
 ---------
 
 The cost of the spare cells against release 1.2 is planned in the
-following table, with the SRAMs counted in the utilization. Measured
-figures are given in run release-1.3.
+following table, with the SRAMs counted in the utilization. Run
+release-1.3 measured 31,329 placed cells, of which 1,261 spare; a cell
+area of 4,688 um2, of which 141 um2 spare; a utilization of 49.9%; a
+leakage of 1.18 mW and a clock power of 3.49 mW; 2,383 hold cells; a clock
+insertion delay of 321.6 ps and a skew of 37.0 ps (flow, SS); a setup
+slack of +74.5 ps at SS and a hold slack of +10.2 ps at FF. Its full
+comparison with release 1.2 is given in that run's record.
 
 ==========================  =============  =========================================
 Figure                      Release 1.2    Release 1.3, planned

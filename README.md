@@ -32,7 +32,7 @@ its spare clusters marked in red, are drawn in
 | 1.0 | the block at 1.0 GHz | signed off | 975b48a (`v1.0`), release-1.0 |
 | 1.1 | 1.0 with the outer IPv6 flow label, as a functional ECO on its routed layout | signed off | fca9498 (`v1.1`), release-1.1 |
 | 1.2 | 1.1 at 1.25 GHz, from synthesis, in the same outline and pins | signed off | bae2ab0 (`v1.2`), release-1.2 |
-| 1.3 | 1.2 laid out again with 97 clusters of spare cells | open: release run not yet made | spare-5 |
+| 1.3 | 1.2 laid out again with 97 clusters of spare cells, for a later metal-only change | signed off | 5f41fcf (`v1.3`), release-1.3 |
 
 All four build and sign off from one checkout: `make signoff` rebuilds
 release 1.0 (final DEF SHA-256 c60bcf31...), the 1.1 ECO on it (final DEF
@@ -46,25 +46,25 @@ the project's own checks on all four layouts.
 
 Each target of the specification is given against the measured figure of
 each release, from sign-off's whole run of it unless the row names the
-layout tool (release-1.0, release-1.1 and release-1.2 in `runs/`, and
-spare-5 for release 1.3). Releases 1.2 and 1.3 have their own clock, port
+layout tool (release-1.0, release-1.1, release-1.2 and release-1.3 in
+`runs/`). Releases 1.2 and 1.3 have their own clock, port
 budgets and SRAM power in their locked limits.
 
 | Target | 1.0 | 1.1 | 1.2 | 1.3 |
 |---|---|---|---|---|
-| Core clock at SS (0.63 V, 100 C), setup slack >= 0 | 1.0 GHz: +115.0 ps | 1.0 GHz: +50.9 ps | 1.25 GHz: +51.6 ps | 1.25 GHz: +70.2 ps |
-| Hold at FF >= 0 (1.2, 1.3: >= 5 ps, goal) | +8.0 ps | +8.0 ps | +9.9 ps | +10.9 ps |
+| Core clock at SS (0.63 V, 100 C), setup slack >= 0 | 1.0 GHz: +115.0 ps | 1.0 GHz: +50.9 ps | 1.25 GHz: +51.6 ps | 1.25 GHz: +74.5 ps |
+| Hold at FF >= 0 (1.2, 1.3: >= 5 ps, goal) | +8.0 ps | +8.0 ps | +9.9 ps | +10.2 ps |
 | Port budgets outside, desc / hdr | 400 / 500 ps | 400 / 500 ps | 320 / 400 ps | 320 / 400 ps |
-| Clock insertion delay <= 350 ps, skew <= 80 ps (flow, SS) | 300.7 / 33.1 ps | 318.2 / 49.1 ps | 297.5 / 28.2 ps | 310.4 / 39.0 ps |
+| Clock insertion delay <= 350 ps, skew <= 80 ps (flow, SS) | 300.7 / 33.1 ps | 318.2 / 49.1 ps | 297.5 / 28.2 ps | 321.6 / 37.0 ps |
 | Throughput, 1 header per cycle | 1.000 | 1.000 | 1.000 | 1.000 |
 | Latency <= 10 cycles | 7 | 7 | 7 | 7 |
-| SLVT share <= 35% of cells (own check) | 0.27% | 0.28% | 1.34% | 2.9% |
+| SLVT share <= 35% of cells (own check) | 0.27% | 0.28% | 1.34% | 2.69% |
 | Die area <= 36,600 um2, aspect 1:1.5 | 36,548.9 um2 | same outline | same outline | same outline |
-| Cells <= 47,000 (synthesized / placed) | 23,392 / 27,989 | 24,501 / 29,237 | 24,411 / 29,951 | 24,411 / 31,888 (1,911 spare) |
+| Cells <= 47,000 (synthesized / placed) | 23,392 / 27,989 | 24,501 / 29,237 | 24,411 / 29,951 | 24,411 / 31,329 (1,261 spare) |
 | Grid tracks on M6 / M7 <= 25% (own check) | 21.4% / 22.8% | same grid | same grid | same grid |
 | Signals M2 to M7, nothing on V7 and above | yes | yes | yes | yes |
-| Static IR drop <= 3% per rail | 1.28% | 1.45% | 1.64% | 1.65% |
-| Power on the workload (estimate) | 78.95 mW | 79.99 mW | 99.33 mW | 99.92 mW |
+| Static IR drop <= 3% per rail | 1.28% | 1.45% | 1.64% | 2.17% |
+| Power on the workload (estimate) | 78.95 mW | 79.99 mW | 99.33 mW | 99.95 mW |
 
 The requirements estimate about 50,000 instances. The design synthesizes to
 about 23,400 (release 1.0), because no beat reaches output lanes 0 to 45 and
@@ -75,9 +75,10 @@ drop rest on the SRAM's typical-only view and are estimates.
 ## Open
 
 - The DRC deck runs on 77 of the die's 384 windows in each run, drawn by the
-  sign-off command. Further draws reached 134 windows on release 1.1 and
-  206 on release 1.2, with no judged marker; the windows never reached are
-  listed with what they hold in the release records.
+  sign-off command. Further draws reached 134 windows on release 1.1,
+  206 on release 1.2 and 204 on release 1.3, with no judged marker; the
+  windows never reached are listed with what they hold in the release
+  records.
 - LVS traces metal and vias only, because the kit has no LVS deck.
 - Equivalence is proved with `scan_en` at 0 and the scan outputs left out;
   the shift through every chain is an own check.

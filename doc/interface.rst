@@ -261,7 +261,8 @@ Code  Name                          Condition
 1     Undefined opcode              Opcode 0 or 5 to 15
 2     Bad memory select             WRITE_HI or READ with memory select 9 to 15
 3     No staged half                WRITE_HI with no staged lower half (section 3.2)
-4     TTL expired                   ENCAP with incoming TTL 0 or 1
+4     TTL expired                   ENCAP with incoming TTL 1 (release 1.4), or 0 or 1
+                                    (releases 1.0 to 1.3)
 5     Next hop invalid              ENCAP whose next-hop entry has valid = 0
 6     Bad header length             ENCAP whose template header length *H* is below 18
                                     or above 74
@@ -351,7 +352,10 @@ Lane   Content
 127    SI
 =====  =====================================================================
 
-The TTL sent is the incoming TTL minus 1. The SI is sent as received.
+The TTL sent is the incoming TTL minus 1, modulo 64. Release 1.4 sends an
+incoming TTL of 0 as 63, as "Network Service Header (NSH)", RFC 8300,
+section 2.2, requires of a service function forwarder, and releases 1.0 to
+1.3 discard it (section 5.1). The SI is sent as received.
 
 7. Reset
 ========

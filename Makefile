@@ -33,9 +33,11 @@ include flow/pnr.mk
 # and of the files' content, and touches STAMP only when it differs. A stage
 # that depends on its stamp is redone when its inputs change, not when their
 # dates do.
+# The scratch file carries the shell's process number, because CI runs two
+# makes side by side that stamp the same shared stages.
 update_stamp = mkdir -p $(dir $(1)) && \
-    { printf '%s\n' '$(strip $(3))'; sha256sum $(2); } > $(1).new && \
-    if cmp -s $(1).new $(1); then rm -f $(1).new; else mv $(1).new $(1); fi
+    { printf '%s\n' '$(strip $(3))'; sha256sum $(2); } > $(1).new.$$$$ && \
+    if cmp -s $(1).new.$$$$ $(1); then rm -f $(1).new.$$$$; else mv $(1).new.$$$$ $(1); fi
 
 # ----------------------------------------------------------------------------
 # Seven-metal technology
@@ -175,3 +177,5 @@ include checks/checks.mk
 include flow/eco.mk
 include flow/grade.mk
 include flow/spare.mk
+include flow/metal.mk
+include checks/metal_gds.mk

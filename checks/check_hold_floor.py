@@ -10,6 +10,7 @@ import sys
 
 parser = argparse.ArgumentParser()
 parser.add_argument("--log", required=True, help="the final stage's log")
+parser.add_argument("--stage", default="12_final", help="name of the final stage in its summary line")
 parser.add_argument("--floor", type=float, required=True, help="least hold slack at FF in ps")
 arguments = parser.parse_args()
 
@@ -20,7 +21,7 @@ except OSError as error:
 
 # The stage's summary line, which the flow writes from its timer on the
 # extracted layout
-found = re.findall(r"^12_final: WNS (-?[\d.]+) ps, TNS (-?[\d.]+) ps, worst hold (-?[\d.]+) ps$", text, re.M)
+found = re.findall(r"^" + re.escape(arguments.stage) + r": WNS (-?[\d.]+) ps, TNS (-?[\d.]+) ps, worst hold (-?[\d.]+) ps$", text, re.M)
 if len(found) != 1:
     sys.exit(f"FAIL: {arguments.log} has {len(found)} summary lines of the final stage, not 1")
 hold = float(found[0][2])

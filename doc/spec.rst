@@ -1512,3 +1512,157 @@ Setup                       +51.6 ps       at least +70 ps, from the repair
                                            margin of section 16.4
 Hold at FF                  +9.9 ps        at least 5 ps
 ==========================  =============  =========================================
+
+17. Release 1.4, an incoming TTL of 0
+=====================================
+
+17.1 Release
+------------
+
+"Network Service Header (NSH)", RFC 8300, section 2.2, has a service
+function forwarder decrement the TTL by 1, so that an incoming TTL of 0
+leaves as 63, and drop a packet whose TTL is 0 after the decrement.
+Releases 1.0 to 1.3 discard an ENCAP with an incoming TTL of 0 or 1 (error
+4). Release 1.4 discards only an incoming TTL of 1 and sends a header beat
+for an incoming 0, with TTL 63, which the template stage already computes
+as the decrement modulo 64. The lowest error code still wins. The
+Catamaran-ENC interface specification, section 5.1, gives the rule of each
+release.
+
+The base masks of release 1.3 are taken as made. Release 1.4 is release
+1.3's final database with spare cells of release 1.3 connected in the metal
+and via layers above M1, and no cell is added, moved, resized or removed.
+The RTL change is a patch in ``eco/ttl_zero``, which make applies to the
+copy after the flow-label patch, and the bench and model change the same
+way. The synthesized netlist of the patched copy is the reference of the
+equivalence checks, and the layout is not built from it.
+
+17.2 TTL condition in the netlist
+---------------------------------
+
+Synthesis merged the test of TTL bits [5:1] with the opcode decode into
+one OR4 (``_25262_``) in the ingress stage, whose output ``_07829_`` is low
+exactly when an ENCAP-like opcode meets TTL bits [5:1] at 0. Its inputs
+are the TTL source multiplexers of bits 77 to 81 and a term of opcode bits
+124 to 126, which come from the skid head or from ``desc_data`` by
+``skid_valid[0]``. Every path from TTL bits [5:1] to the error code, the
+beat kind and the tag passes through ``_07829_``. The net has the seven
+loads of the following table, which build ``ingress_kind[0]`` and the bits
+of ``ingress_tag`` that a discard sets apart from the descriptor's own. TTL bit 0 reaches no register but
+``ingress_word[76]``, and no net of the layout carries the source
+multiplexer of bit 76 alone. The net ``_07829_`` is therefore the cut point.
+
+===================  ====================  ===========================================
+Load of ``_07829_``  Cell                  Worst endpoint at SS
+===================  ====================  ===========================================
+``_25268_/B2``       AO331x1               ``ingress_tag[0]``
+``_25273_/A1``       AO32x1                ``ingress_tag[1]``
+``_25274_/A``        INVx1                 ``ingress_tag[2]``, through ``_25278_``
+``_25279_/A``        AND4x1                ``ingress_tag[8]``
+``_25299_/A``        AND4x1                ``ingress_tag[9]``
+``remap5235/A``      AND4x1                ``ingress_kind[0]``
+``remap5264/A``      AND4x1                ``ingress_tag[7]``
+===================  ====================  ===========================================
+
+17.3 Change by spare cells
+--------------------------
+
+Release 1.4 needs the cut net low only where TTL bit 0 is also 1, that is
+``_07829_`` OR NOT TTL bit 0. The inverted source of bit 0 is built from
+four nets of the layout, the select ``_07647_`` (``skid_valid[0]``), its
+complement ``net4982``, the skid head's QN ``_00440_`` and the inverted
+input ``_08042_``. Three cells of cluster 10 (west edge at x = 17.658 um,
+row y = 125.550 um, about 3 um from the OR4 and the loads) make the change,
+as given in the following table.
+
+=====================  ===========  ===========================================  ====================
+Cell                   Master       Inputs                                       Output
+=====================  ===========  ===========================================  ====================
+``spare_c010_mux``     AO22x1 LVT   A1 ``_07647_``, A2 ``_00440_``,              ``ttl_bit0_n``
+                                    B1 ``net4982``, B2 ``_08042_``
+``spare_c010_nor``     NOR2x1 LVT   A ``_07829_``, B ``ttl_bit0_n``              ``ttl_expired``
+``spare_c010_invb``    INVx2 LVT    A ``ttl_expired``                            ``ttl_expired_n``
+=====================  ===========  ===========================================  ====================
+
+The seven former loads of ``_07829_`` move to ``ttl_expired_n``, and
+``_07829_`` keeps one load, the NOR2. Every input of the three cells is
+used, so none is tied, and the tie net ``spare_c010_low_net`` keeps the
+other 16 inputs of the cluster. The inverter ``_25274_`` now follows
+``ttl_expired_n`` and still drives ``_25278_``, so every former load stays
+driven. A single gate cannot make the change, because the function needs
+the complement of the cut net and the spare cells have no OR2. The edit
+list is ``eco/ttl_zero/edits.txt``.
+
+On the routed netlist of release 1.3, ``flow/metal_netlist.py`` applies the
+list and compares every register input and output port of the edited
+netlist with the synthesized netlist of the patched RTL over the random
+patterns of section 14.3. Before the edit, 13 endpoints differ
+(``ingress_kind[0]`` and bits 0 to 9, 11 and 12 of ``ingress_tag``), and
+after it none. The patterns miss ``ingress_tag[10]``, which differs only
+for an ENCAP with TTL 0 and next-hop bit 8 set, and 194 of 14,511
+endpoints whose names differ between the netlists are not compared, so
+the values are evidence only. The edited netlist is proved equal to the
+patched RTL with scan_en at 0.
+
+17.4 Timing
+-----------
+
+The change lands on the descriptor input edge, whose port budget of 320 ps
+is the grade's tightest. The slack through each cell of the change at SS,
+with the constraints' derate of 1.05, is given in the following table from
+the flow's timer on the extracted wires, before on release 1.3's final
+database and after on release 1.4's (``make metal-plan-paths`` and ``make
+metal-paths``).
+
+=======================================  ==========  ==========  ==================================
+Path                                     Before, ps  After, ps   Endpoint
+=======================================  ==========  ==========  ==================================
+Through ``_07829_``, setup at SS         +93.0       +61.1       ``ingress_tag[8]``
+Through ``_25274_``, setup at SS         +102.1      +71.9       ``ingress_tag[2]``
+Through ``ttl_bit0_n``, setup at SS      (none)      +89.9       ``ingress_tag[8]``
+Through ``_07829_``, hold at FF          +39.9       +54.6       ``ingress_tag[2]``
+Through ``ttl_bit0_n``, hold at FF       (none)      +50.6       ``ingress_tag[1]``
+=======================================  ==========  ==========  ==================================
+
+The plan's estimate was taken from section 16.4. The reach check gives
+``ingress_tag[8]`` 50.1 ps left after a change through its nearest NAND2
+at 5.4 um, and a second gate in series costs about 17 ps more, which
+leaves at least 33 ps, inside the 70 ps that release 1.3 keeps on every
+edge. The layout cost 31.9 ps, with the NOR2 4 um west of the OR4. The
+path of TTL bit 0 has 28.8 ps more setup slack than the path through
+``_07829_``, so it adds no setup cost, and its hold slack exceeds the
+5 ps floor by far. The ingress edge now keeps 61.1 ps instead of the 70 ps
+of section 16.4, so a further change there through cluster 10 or its
+neighbours must be timed against that figure. The reach check, which
+subtracts the cost of one gate from every endpoint, still passes on
+release 1.4. A later cut point, on the registered TTL bits, would
+have to rewrite the 16 tag bits and the kind of a discard in stage 1,
+about 18 AO22 cells from at least three clusters, and was not taken. A cut
+on an input of the OR4 puts the same two cells on the same path.
+
+17.5 Routing and base layers
+----------------------------
+
+The edit changes the pins of nine nets: the three new ones, ``_07829_``,
+the four nets that gain a multiplexer input, and the cluster's tie net.
+These nets lose their wires, the global router gives every net its guides
+again, and the detailed router routes the nine around the others. The
+bound on rerouted nets is therefore nine, and a layout that reroutes any
+other net fails it. No metal fill is drawn in this block, and the filler
+cells of release 1.3 stay, so no fill changes.
+
+The base layers are held in three ways. Sign-off's frozen check compares
+release 1.4 with release 1.3's final DEF, whose SHA-256 make checks before
+the first stage, for ports, pins, pin order, outline, clock tree,
+placement and base layers, with M1 among the frozen layers, and the goals
+bound cells added, removed, resized and moved to 0. The own GDS comparison
+(``make check-metal-gds``) requires every layer that section 16.7 keeps to
+be equal shape for shape, only V1 to M7 to differ, and every differing
+shape to lie on the wires of a changed net.
+
+Every new connection to a cell pin is a V1 via, whose M1 enclosure of
+18 nm by 22 nm lies inside the cell's M1 pin. The M1 layer of the GDS
+therefore stays equal, but the frozen check counts each new via as an M1
+change. The outputs of the spare cells had no via in release 1.3, so no
+change that uses a spare output can pass that item. It stays open in
+``signoff/pending`` with the GDS comparison in its place.

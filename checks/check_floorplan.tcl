@@ -675,7 +675,10 @@ proc check_spares {block enabled prefix mix places reach tie_low clock_pin clock
     expect {![llength $misoriented]} "spares: every spare cell in the orientation of its row [lrange $misoriented 0 3]"
 
     # Inputs on the cluster's tie net, the flip-flop's clock on the tree,
-    # outputs open
+    # outputs open. A cell that a metal-only change used has every pin on a
+    # net with a driver and every output loaded instead.
+    set used_names [expr {[info exists ::env(PNR_CHECK_SPARES_USED)] ? $::env(PNR_CHECK_SPARES_USED) : {}}]
+    set used 0
     set miswired {}
     dict for {number cells} $clusters {
         set tie_net ""
@@ -683,6 +686,25 @@ proc check_spares {block enabled prefix mix places reach tie_low clock_pin clock
             set tie_net [[[dict get $cells $tie_low] findITerm L] getNet]
         }
         dict for {role inst} $cells {
+            if {[$inst getName] in $used_names} {
+                incr used
+                foreach iterm [$inst getITerms] {
+                    set mterm [$iterm getMTerm]
+                    if {[$mterm getSigType] in {POWER GROUND}} {
+                        continue
+                    }
+                    set net [$iterm getNet]
+                    set pin "[$inst getName]/[$mterm getName]"
+                    if {$net eq "NULL"} {
+                        lappend miswired "$pin is open in a used cell"
+                    } elseif {[$mterm getIoType] eq "OUTPUT" && [llength [$net getITerms]] < 2} {
+                        lappend miswired "$pin drives nothing in a used cell"
+                    } elseif {[$mterm getIoType] ne "OUTPUT" && $net eq $tie_net && $role ne $tie_low} {
+                        lappend miswired "$pin of a used cell is still on the cluster's TIELO"
+                    }
+                }
+                continue
+            }
             foreach iterm [$inst getITerms] {
                 set mterm [$iterm getMTerm]
                 if {[$mterm getSigType] in {POWER GROUND}} {
@@ -711,6 +733,7 @@ proc check_spares {block enabled prefix mix places reach tie_low clock_pin clock
         }
     }
     expect {![llength $miswired]} "spares: inputs tied, clocks on the tree, outputs open [lrange $miswired 0 2]"
+    expect {$used == [llength $used_names]} "spares: $used of [llength $used_names] cells used by a change found"
 
     # Reach from every datapath register to the nearest cluster centre
     set centres {}

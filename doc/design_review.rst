@@ -354,3 +354,63 @@ flow, before sign-off, and S6 belongs to the release that makes the
 change. For S8, a copy of the final DEF with one spare clock pin moved to
 its tie net passed sign-off's ``constrained`` check, so it stands as a
 probe of the plan's reason and not as a fault.
+
+6. Findings on the release 1.4 change
+=====================================
+
+The change of section 17 of the Catamaran-ENC specification was read once
+for about ten minutes against the requirements, sections 16 and 17, the
+ingress RTL, the edit list, an extract of the routed netlist around the
+change before and after the edit, and the worst paths through every pin
+of the changed nets. The logic and the polarity of the edit were traced
+and held: ``_07647_`` is ``skid_valid[0]``, ``net4982`` its complement,
+``_00440_`` the QN of ``skid_head[76]`` and ``_08042_`` the inverted
+``desc_data[76]``, so the multiplexer gives the inverted source of TTL bit
+0. No serious finding was made. The findings and their disposition are
+given in the following table.
+
+====  ================================================  ==========  ==========================================  ============================================
+ID    Failing case                                      Severity    Fix                                         Covered by
+====  ================================================  ==========  ==========================================  ============================================
+L1    The random patterns of the edit report miss       minor       Section 17.3 states that the values are     the ttl_zero run (TTL 0 headers on next hops
+      ``ingress_tag[10]``, which differs only for an                evidence and names the miss. The proof      with bit 8 set), in sign-off ``bench`` and
+      ENCAP with TTL 0 and next-hop bit 8 set, and                  covers every endpoint.                      ``gatesim`` on the final netlist; ``make
+      leave 194 endpoints uncompared.                                                                           metal-netlist-equivalence``, sign-off
+                                                                                                                ``equiv`` and ``rtl``
+L2    The ingress edge keeps 61.1 ps after the change,  minor       Section 17.4 records the figure for the     own check ``check-spare-reach`` on release
+      below the 70 ps that section 16.4 keeps on every              next change there.                          1.4 (18.2 ps left at ``ingress_tag[8]``)
+      edge.
+L3    Section 17.4 read the slack of the bit-0 path as  minor       Corrected: that path has 28.8 ps more       none (documents)
+      its arrival after the cut net.                                slack than the one through the cut net.
+L4    Hold in shift mode of the rerouted scan link      minor       None needed: the added load lengthens the   sign-off ``slack`` (shift at every corner),
+      from ``_00440_`` to the SI pin of                             link (14.8 to 20.9 ps at FF in the          own ``check-scan`` on the final netlist
+      ``skid_tail[75]`` is not in the plan's reports,               functional view).
+      which use the functional constraints.
+L5    The router's DRC and antenna reports are empty    minor       The kit has no antenna rules. Further DRC   sign-off ``drc``, ``make metal-drc-draws``
+      files, so the only evidence is the log.                       draws cover the windows of the changed
+                                                                    nets.
+L6    An ENCAP with TTL 0 now meets the checks of       note        Intended (lowest code wins).                the ttl_zero run: TTL 0 with an invalid next
+      codes 5 to 7, where it got 4.                                                                             hop (5), a bad header length (6) and a
+                                                                                                                length overflow (7)
+L7    The M1 layer of the GDS differs in 23 shapes,     note        The M1 geometry must be equal, and only     own ``check-metal-gds`` and its bad inputs
+      the V1 via pads of the changed nets, whose                    shapes of the changed nets' wiring may
+      merged geometry is unchanged.                                 differ.
+L8    Reset and scan capture: after reset               note        None. Capture responses of the ingress      own ``check-reset-x`` on the final netlist
+      ``skid_valid[0]`` is 0, so the unreset skid head              registers differ from release 1.3's, so
+      cannot reach the kind or the tag through the new              stored test patterns are made again.
+      multiplexer.
+L9    Hold at FF of the new paths (+50.6 ps from        note        None.                                       sign-off ``slack`` and the hold goal of 5 ps
+      ``desc_data[76]``, +75.9 ps from
+      ``skid_valid[0]``).
+L10   The tie net keeps 16 inputs, and every input of   note        None.                                       own ``check-metal-floorplan`` and its bad
+      the three used cells is connected.                                                                        input ``metal_spare_pin_open``, sign-off
+                                                                                                                ``structure``
+====  ================================================  ==========  ==========================================  ============================================
+
+The first sign-off run of the change found one more fault of the plan of
+release 1.3. Section 16.7 counted a connection to a spare cell as a V1 via
+and M2 wire, but the via carries an M1 enclosure, and sign-off's frozen
+check counts each new via as an M1 change. The enclosure lies inside the
+cell's pin, so the M1 mask is unchanged (L7), but the item cannot pass for
+any change that uses a spare output, which had no via in release 1.3. It
+stays open (specification, section 17.5).

@@ -19,6 +19,7 @@ parser.add_argument("--window", type=float, default=10.0)
 parser.add_argument("--report", required=True)
 parser.add_argument("--def", dest="routed_def", help="routed DEF of the layout the draws were made on")
 parser.add_argument("--prefix", help="with --def, count the windows that hold instances of this name prefix")
+parser.add_argument("--nets", nargs="+", default=[], help="with --def, list the windows that hold wires of these nets")
 arguments = parser.parse_args()
 
 columns = math.ceil(arguments.die[0] / arguments.window - 1e-6)
@@ -55,6 +56,8 @@ def read_def(path):
     macros = []
     cells = set()
     prefixed = set()
+    listed = set()
+    net = None
     wires = {}
     statement = ""
     routed = False
@@ -98,6 +101,7 @@ def read_def(path):
             elif section == "NETS":
                 if line.lstrip().startswith("-"):
                     routed = False
+                    net = line.split()[1]
                 if not routed:
                     match = routing_pattern.search(line)
                     if not match:
@@ -109,13 +113,15 @@ def read_def(path):
                     window = window_of(previous[0] / scale, previous[1] / scale)
                     if window:
                         wires[window] = wires.get(window, 0) + 1
+                        if net in wanted_nets:
+                            listed.add(window)
 
     for needed in ("COMPONENTS", "NETS"):
         if needed not in found:
             raise SystemExit(f"FAIL drc_windows: {path} has no {needed} section")
     if scale is None:
         raise SystemExit(f"FAIL drc_windows: {path} has no UNITS DISTANCE MICRONS")
-    return (macros, cells, wires), prefixed
+    return (macros, cells, wires), prefixed, listed
 
 
 def classify(window, macros, cells, wires):
@@ -134,7 +140,12 @@ def classify(window, macros, cells, wires):
     return "cells, no signal wires" if window in cells else "straps and fill only"
 
 
-contents, prefixed = read_def(arguments.routed_def) if arguments.routed_def else (None, set())
+wanted_nets = set(arguments.nets)
+if arguments.nets and not arguments.routed_def:
+    raise SystemExit("drc_windows: --nets needs --def")
+contents, prefixed, listed = read_def(arguments.routed_def) if arguments.routed_def else (None, set(), set())
+if arguments.nets and not listed:
+    raise SystemExit(f"FAIL drc_windows: no wire of the listed nets in {arguments.routed_def}")
 if arguments.prefix and not arguments.routed_def:
     raise SystemExit("drc_windows: --prefix needs --def")
 if arguments.prefix and not prefixed:
@@ -206,6 +217,10 @@ with open(arguments.report, "w") as handle:
     if arguments.prefix:
         handle.write(f"{'holds ' + arguments.prefix + '*':24s} {len(prefixed & set(missing)):7d}"
                      f" {len(prefixed & set(covered)):7d}\n")
+    for column, row in sorted(listed):
+        state = "covered by " + covered[(column, row)] if (column, row) in covered else "NOT COVERED"
+        handle.write(f"changed-net window x {column * width:.1f}-{(column + 1) * width:.1f} um,"
+                     f" y {row * height:.1f}-{(row + 1) * height:.1f} um: {state}\n")
     for column, row in missing:
         line = (f"missing window x {column * width:.1f}-{(column + 1) * width:.1f} um,"
                 f" y {row * height:.1f}-{(row + 1) * height:.1f} um")

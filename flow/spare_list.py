@@ -64,7 +64,23 @@ for name, cell in cells.items():
         sys.exit(f"spare_list: {name} is not named {arguments.prefix}cNNN_ROLE")
     clusters.setdefault(match.group(1), {})[match.group(2)] = (name,) + cell
 
-header = ["Cluster", "West x (um)", "Row y (um)", "Orientation", "Tie net", "Flip-flop clock net"]
+# A cell is used once an input has left the tie net or its output drives
+# a net.
+def used_roles(members, tie):
+    roles = []
+    for role, cell in sorted(members.items()):
+        if role in ("tielo", "tiehi"):
+            if role == "tiehi" and any(pin for (instance, pin) in connections if instance == cell[0]):
+                roles.append(role)
+            continue
+        pins = {pin: net for (instance, pin), net in connections.items() if instance == cell[0]}
+        if any(net != tie for pin, net in pins.items() if pin not in ("CLK", "QN", "Y", "L", "H")) \
+                or any(pin in pins for pin in ("Y", "QN")):
+            roles.append(role)
+    return roles
+
+
+header = ["Cluster", "West x (um)", "Row y (um)", "Orientation", "Tie net", "Flip-flop clock net", "Cells used"]
 rows = []
 for cluster in sorted(clusters):
     members = clusters[cluster]
@@ -73,7 +89,9 @@ for cluster in sorted(clusters):
     orients = {cell[5] for cell in members.values()}
     tie = connections.get((members["tielo"][0], "L"), "none") if "tielo" in members else "none"
     clock = connections.get((members["flop"][0], "CLK"), "none") if "flop" in members else "none"
-    rows.append([cluster, f"{west:.3f}", f"{row:.3f}", "/".join(sorted(orients)), tie, clock])
+    used = used_roles(members, tie)
+    rows.append([cluster, f"{west:.3f}", f"{row:.3f}", "/".join(sorted(orients)), tie, clock,
+                 ", ".join(used) if used else "none"])
 
 # The table is written as reStructuredText for the integration notes.
 widths = [max(len(line[index]) for line in [header] + rows) for index in range(len(header))]
@@ -86,4 +104,5 @@ with open(arguments.out, "w") as out:
     for line in rows:
         out.write("  ".join(text.ljust(width) for text, width in zip(line, widths)).rstrip() + "\n")
     out.write(rule + "\n")
-print(f"spare_list: {len(clusters)} clusters, {len(cells)} cells, written to {arguments.out}")
+used_cells = sum(len(line[-1].split(", ")) for line in rows if line[-1] != "none")
+print(f"spare_list: {len(clusters)} clusters, {len(cells)} cells, {used_cells} used, written to {arguments.out}")

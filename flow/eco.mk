@@ -164,15 +164,15 @@ ECO_FINISHED_MAKE = $(MAKE) --no-print-directory PNR_FINISHED=1 PNR_BUILD=$(ECO_
 .PHONY: eco-views eco-checks check-eco-views test-eco-views-check
 
 eco-views: $(ECO_PNR)/final.def $(ECO_PNR)/final.gds
-	@$(ECO_FINISHED_MAKE) views
+	@$(ECO_FINISHED_MAKE) release-views
 
 # Release 1.1 keeps the abstract and the pins of release 1.0.
-check-eco-views: eco-views views
+check-eco-views: eco-views release-views
 	python3 checks/compare_release_views.py --lef $(VIEW_DIR)/catamaran_enc.lef $(ECO_PNR)/views/catamaran_enc.lef \
 	    --def $(FINAL_DEF) $(ECO_PNR)/final.def
 
 # The comparison must fail on an abstract with one pin moved.
-test-eco-views-check: eco-views views
+test-eco-views-check: eco-views release-views
 	@mkdir -p $(ECO_DIR)/checks
 	@awk '/^ *RECT / && !done { $$2 = $$2 + 0.036; done = 1 } { print }' $(ECO_PNR)/views/catamaran_enc.lef \
 	    > $(ECO_DIR)/checks/moved_pin.lef

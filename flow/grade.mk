@@ -51,7 +51,7 @@ GRADE_MAKE = $(MAKE) --no-print-directory RTL_FILES="$(GRADE_RTL_FILES)" SDC_FUN
     TARGETS_DIR=$(GRADE_DIR)/checks/targets VIEW_CHECK_DIR=$(GRADE_DIR)/checks/view_sdc \
     CORRELATE_SIGNOFF=build/signoff/catamaran_enc_1250mhz
 
-GRADE_TARGETS := syn place dplace cts groute route eco final gds image views equivalence \
+GRADE_TARGETS := syn place dplace cts groute route eco final gds image release-views equivalence \
                  check-floorplan test-floorplan-check check-scan check-reset-x check-targets \
                  check-view-sdc test-view-sdc-check hold-census port-slack stage-slack correlation
 
@@ -109,7 +109,7 @@ test-grade-hold-check: grade-final
 grade-checks: grade-gds check-grade-hold test-grade-hold-check
 	@$(GRADE_MAKE) check-floorplan test-floorplan-check CHECK_DEF=$(GRADE_FINAL_DEF) \
 	    CHECK_CASES=tests/cases/floorplan_wire_on_m1.tcl
-	@$(GRADE_MAKE) check-scan check-targets check-view-sdc test-view-sdc-check views hold-census port-slack \
+	@$(GRADE_MAKE) check-scan check-targets check-view-sdc test-view-sdc-check release-views hold-census port-slack \
 	    stage-slack image
 	@$(GRADE_MAKE) check-reset-x NETLIST=$(GRADE_PNR)/final.v
 	@$(MAKE) --no-print-directory check-grade-views

@@ -59,7 +59,7 @@ mode_sdc = $(if $(filter func,$(1)),$(PNR_SDC),$(PNR_SDC_SHIFT))
 RUN_PNR = $(PNR) $(1) > $(PNR_BUILD)/$(2).log 2>&1 || { tail -n 30 $(PNR_BUILD)/$(2).log; exit 1; }
 
 .PHONY: floorplan bumps place dplace check-floorplan test-floorplan-check
-.PHONY: cts groute route eco final gds views image hold-census port-slack
+.PHONY: cts groute route eco final gds release-views image hold-census port-slack
 .PHONY: FORCE
 FORCE:
 
@@ -164,7 +164,7 @@ dplace: $(PNR_BUILD)/7_dplace.odb $(PNR_BUILD)/catamaran_enc_placed.png
 
 CHECK_DEF ?= $(PNR_BUILD)/7_dplace.def
 CHECK_RUN  = PNR_CHECK_FLOORPLAN_DEF=$(PNR_BUILD)/1_floorplan.def PNR_CHECK_SPARE_DEF=$(PNR_BUILD)/2_spares.def \
-             $(OPENROAD) -exit checks/check_floorplan.tcl
+             PNR_CHECK_SPARES_USED="$(CHECK_SPARES_USED)" $(OPENROAD) -exit checks/check_floorplan.tcl
 
 check-floorplan: $(PNR_BUILD)/7_dplace.odb $(PNR_BUILD)/catamaran_enc.bumps.toml
 	PNR_CHECK_DEF=$(CHECK_DEF) $(CHECK_RUN)
@@ -419,16 +419,17 @@ $(VIEW_DIR)/catamaran_enc.v: $(PNR_BUILD)/final.v
 	@mkdir -p $(@D)
 	cp $< $@
 
+# The view carries no build date, so that it repeats byte for byte.
 $(VIEW_DIR)/catamaran_enc.$(VIEW_EXTRACTION).spef: $(PNR_BUILD)/final.spef
 	@mkdir -p $(@D)
-	cp $< $@
+	sed 's/^\*DATE .*/*DATE ""/' $< > $@
 
 $(VIEW_DIR)/catamaran_enc.scan_chains.txt: $(PNR_BUILD)/final.v flow/scan_view.py checks/scan_chains.py
 	@mkdir -p $(@D)
 	python3 flow/scan_view.py --netlist $< --top catamaran_enc \
 	    --models $(CHECKS_CELL_MODELS) $(CHECKS_RAM_MODEL) $(SCAN_SPARES) --out $@
 
-views: $(VIEW_FILES)
+release-views: $(VIEW_FILES)
 
 # ----------------------------------------------------------------------------
 # Check of the generated SDCs
@@ -496,7 +497,7 @@ layouts: $(FINAL_GDS) $(FINAL_DEF) $(PNR_BUILD)/final.v
 
 base-checks: $(FINAL_GDS) $(FINAL_DEF) $(PNR_BUILD)/final.v
 	@$(MAKE) --no-print-directory check-floorplan CHECK_DEF=$(FINAL_DEF) check-scan check-reset-x \
-	    check-targets check-view-sdc test-view-sdc-check views hold-census port-slack stage-slack image
+	    check-targets check-view-sdc test-view-sdc-check release-views hold-census port-slack stage-slack image
 
 # $(call signoff_run,CONFIG,NAME) runs the command on CONFIG and keeps its
 # output and exit status under SIGNOFF_LOGS/NAME. SIGNOFF_SPARE_ARGS adds

@@ -17,7 +17,7 @@ SPARE_MAKE = $(MAKE) --no-print-directory RTL_FILES="$(GRADE_RTL_FILES)" SDC_FUN
     TARGETS_DIR=$(SPARE_DIR)/checks/targets VIEW_CHECK_DIR=$(SPARE_DIR)/checks/view_sdc \
     CORRELATE_SIGNOFF=build/signoff/catamaran_enc_spare
 
-SPARE_TARGETS := place dplace cts groute route eco final gds image views equivalence \
+SPARE_TARGETS := place dplace cts groute route eco final gds image release-views equivalence \
                  check-floorplan check-scan check-reset-x check-targets \
                  check-view-sdc test-view-sdc-check hold-census port-slack stage-slack correlation \
                  check-spare-reach
@@ -82,7 +82,7 @@ check-spare-hold: spare-final
 spare-checks: spare-gds check-spare-hold spare-check-spare-reach test-spare-reach-check
 	@$(SPARE_MAKE) check-floorplan test-floorplan-check CHECK_DEF=$(SPARE_FINAL_DEF) \
 	    CHECK_CASES="tests/cases/floorplan_wire_on_m1.tcl $(SPARE_CASES)"
-	@$(SPARE_MAKE) check-scan check-targets check-view-sdc test-view-sdc-check views hold-census port-slack \
+	@$(SPARE_MAKE) check-scan check-targets check-view-sdc test-view-sdc-check release-views hold-census port-slack \
 	    stage-slack image
 	@$(SPARE_MAKE) check-reset-x NETLIST=$(SPARE_PNR)/final.v
 	@$(MAKE) --no-print-directory check-spare-views
@@ -122,8 +122,9 @@ spare-drc-draws: $(SPARE_DRC_DIR)/windows.rpt
 SPARE_LIST := doc/spare_clusters.rst
 
 .PHONY: spare-list
-spare-list: spare-final
-	python3 flow/spare_list.py --def $(SPARE_FINAL_DEF) --out $(SPARE_LIST)
+# The list reads the newest release, whose used cells it names.
+spare-list: metal-final
+	python3 flow/spare_list.py --def $(METAL_PNR)/final.def --out $(SPARE_LIST)
 
 # ----------------------------------------------------------------------------
 # Picture with the spare clusters marked

@@ -641,8 +641,51 @@ AOI21 at D with the synchronized reset, and it is clocked from the
 ungated branch, so its skew against gated registers must be timed.
 
 The clusters are listed in the following table, generated from the final
-DEF of release 1.3 by ``make spare-list``: the west end of each cluster,
-its row, the orientation of its cells, its tie net and the clock net of
-its flip-flop.
+DEF of the newest release by ``make spare-list``: the west end of each
+cluster, its row, the orientation of its cells, its tie net, the clock net
+of its flip-flop and the cells that a change has used (section 12.2).
 
 .. include:: spare_clusters.rst
+
+12. Release 1.4
+===============
+
+12.1 What changes for the neighbours
+------------------------------------
+
+Release 1.4 forwards an ENCAP with an incoming TTL of 0 as a header beat
+with TTL 63, where releases 1.0 to 1.3 discard it with error 4 (the
+Catamaran-ENC interface specification, sections 5.1 and 6.3). The
+resolver sees no change: ``desc_ready`` and the one beat per descriptor
+are as before. The deparser sees a header beat (kind 0, ``hdr_bytes`` of
+*H* + 8, NSH TTL 63 in lanes 120 and 121) where it saw a discard beat
+(kind 1, code 4), and such a descriptor may now be discarded with code 5,
+6 or 7 instead. An incoming TTL of 1 is discarded with code 4 as before.
+The change is made in the metal and via layers of release 1.3 alone
+(the Catamaran-ENC specification, section 17), so the following hold for
+the chip:
+
+* The base layers, the cells and their places, the abstract (LEF), the
+  pins, the outline, the bump openings and the grid are those of release
+  1.3 (``make check-metal-views``, ``make check-metal-gds``, sign-off's
+  frozen check).
+* The netlist, SPEF, Liberty models, SDCs and scan-chain view are written
+  anew from release 1.4 (``make views``, in ``build/metal/pnr/views``).
+  The clock, port budgets and scan chains are those of release 1.3.
+* The capture responses of ``ingress_kind`` and ``ingress_tag`` differ
+  from release 1.3's, so stored test patterns are generated again.
+
+12.2 Spare cells used and left
+------------------------------
+
+The change uses three cells of cluster 10: ``spare_c010_mux`` (AO22),
+``spare_c010_nor`` (NOR2) and ``spare_c010_invb`` (INVx2). Their outputs
+now drive the nets ``ttl_bit0_n``, ``ttl_expired`` and ``ttl_expired_n``,
+and their inputs have left the tie net. The other 1,258 spare cells are
+as in release 1.3, cluster 10's NAND2, XNOR2, AOI21, OAI21, first
+inverter, buffer, delay cell, flip-flop and tie cells among them. The
+descriptor input edge at the ingress registers keeps 61.1 ps of setup
+slack at SS in the layout tool after the change (70 ps in release 1.3),
+so a further change there is timed against that figure. The spare-cell
+table of section 11.2 marks the used cells.
+

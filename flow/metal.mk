@@ -237,8 +237,10 @@ views-1.4: metal-views
 # ----------------------------------------------------------------------------
 
 # Draws go on until every window that holds a wire of a changed net was
-# drawn; the report names each such window and the run that covered it.
-METAL_DRC_SEEDS ?= 1 2 3 4
+# drawn. Seeds 3 and 5 draw the four such windows between them, where
+# seeds 1, 2, 4 and 6 each miss some. The report names each window and the
+# run that covered it.
+METAL_DRC_SEEDS ?= 3 5
 METAL_DRC_DIR   := $(METAL_DIR)/drc
 METAL_DRC_BASE  ?= build/signoff/catamaran_enc_metal
 METAL_DRC_RUNS   = $(foreach seed,$(METAL_DRC_SEEDS),$(METAL_DRC_DIR)/seed_$(seed)/report.json)
@@ -255,3 +257,17 @@ $(METAL_DRC_DIR)/windows.rpt: $(METAL_DRC_RUNS) flow/drc_windows.py
 
 .PHONY: metal-drc-draws
 metal-drc-draws: $(METAL_DRC_DIR)/windows.rpt
+
+# ----------------------------------------------------------------------------
+# Close picture of the change
+# ----------------------------------------------------------------------------
+
+METAL_IMAGE     := $(METAL_PNR)/catamaran_enc_metal.png
+METAL_IMAGE_BOX := 14 118 27 131
+
+$(METAL_IMAGE): $(METAL_PNR)/final.def flow/image_metal.py
+	$(KLAYOUT_PYTHON) flow/image_metal.py --def $< --nets $(METAL_NETS) --cells $(METAL_USED_SPARES) \
+	    --cluster spare_c010_ --lefs $(README_IMAGE_LEFS) --box $(METAL_IMAGE_BOX) --out $@ \
+	    > $(basename $@).log 2>&1 || { tail -n 30 $(basename $@).log; exit 1; }
+
+metal-image: $(METAL_IMAGE)

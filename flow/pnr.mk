@@ -476,12 +476,12 @@ check-view-sdc: $(VIEW_SDCS) $(VIEW_FINAL) $(PNR_BUILD)/final.v
 include checks/targets.mk
 
 # Every release's layout is brought up to date first, one after another:
-# release 1.0 through the GDS, the 1.1 ECO on it, and the grade and its
-# spare-cell layout from the grade's synthesis. The sign-off command then
-# runs whole on each configuration, three runs side by side (1.0 then 1.1,
-# 1.2, 1.3), while the project's own checks, the hand-off views, the hold
-# census, the port-slack report and the pictures of every release run
-# beside them, whatever the verdicts. The command keeps a recipe line of its
+# release 1.0 through the GDS, the 1.1 ECO on it, the grade and its
+# spare-cell layout from the grade's synthesis, and the metal-only change
+# on that. The sign-off command then runs whole on each configuration, three
+# runs side by side (1.0 then 1.1, 1.2 then 1.3, 1.4), while the project's
+# own checks, the hand-off views, the hold census, the port-slack report and
+# the pictures of every release run beside them, whatever the verdicts. The command keeps a recipe line of its
 # own, apart from $(MAKE), so that make -n never starts it.
 SIGNOFF_CONFIG := signoff/catamaran_enc.toml
 SIGNOFF_LOGS   := build/signoff/logs
@@ -494,16 +494,19 @@ layouts: $(FINAL_GDS) $(FINAL_DEF) $(PNR_BUILD)/final.v
 	@$(MAKE) --no-print-directory eco-gds
 	@$(MAKE) --no-print-directory grade-gds
 	@$(MAKE) --no-print-directory spare-gds
+	@$(MAKE) --no-print-directory metal-gds metal-syn
 
 base-checks: $(FINAL_GDS) $(FINAL_DEF) $(PNR_BUILD)/final.v
 	@$(MAKE) --no-print-directory check-floorplan CHECK_DEF=$(FINAL_DEF) check-scan check-reset-x \
 	    check-targets check-view-sdc test-view-sdc-check release-views hold-census port-slack stage-slack image
 
 # $(call signoff_run,CONFIG,NAME) runs the command on CONFIG and keeps its
-# output and exit status under SIGNOFF_LOGS/NAME. SIGNOFF_SPARE_ARGS adds
-# options to release 1.3's run alone, such as --record, because the runs
-# side by side must not write runs/signoff.csv at once.
+# output and exit status under SIGNOFF_LOGS/NAME. SIGNOFF_SPARE_ARGS and
+# SIGNOFF_METAL_ARGS add options to release 1.3's or 1.4's run alone, such
+# as --record, because the runs side by side must not write
+# runs/signoff.csv at once.
 SIGNOFF_SPARE_ARGS ?=
+SIGNOFF_METAL_ARGS ?=
 signoff_run = signoff run $(1) $(SIGNOFF_ARGS) > $(SIGNOFF_LOGS)/$(2).log 2>&1; \
     echo $$? > $(SIGNOFF_LOGS)/$(2).status; echo "$(2): $$(tail -n 1 $(SIGNOFF_LOGS)/$(2).log)"
 
@@ -511,15 +514,17 @@ signoff_run = signoff run $(1) $(SIGNOFF_ARGS) > $(SIGNOFF_LOGS)/$(2).log 2>&1; 
 checks_run = $(MAKE) --no-print-directory $(1) > $(SIGNOFF_LOGS)/$(2).log 2>&1; \
     echo $$? > $(SIGNOFF_LOGS)/$(2).status; echo "$(2): exit $$(cat $(SIGNOFF_LOGS)/$(2).status)"
 
-SIGNOFF_PARTS := base eco grade spare base-checks eco-checks grade-checks spare-checks
+SIGNOFF_PARTS := base eco grade spare metal base-checks eco-checks grade-checks spare-checks metal-checks
 
 signoff: layouts
 	@rm -rf $(SIGNOFF_LOGS) && mkdir -p $(SIGNOFF_LOGS)
 	@{ $(call signoff_run,$(SIGNOFF_CONFIG),base); $(call signoff_run,$(ECO_SIGNOFF_CONFIG),eco); } & \
-	{ $(call signoff_run,$(GRADE_SIGNOFF_CONFIG),grade); } & \
-	{ $(call signoff_run,$(SPARE_SIGNOFF_CONFIG) $(SIGNOFF_SPARE_ARGS),spare); } & \
+	{ $(call signoff_run,$(GRADE_SIGNOFF_CONFIG),grade); \
+	  $(call signoff_run,$(SPARE_SIGNOFF_CONFIG) $(SIGNOFF_SPARE_ARGS),spare); } & \
+	{ $(call signoff_run,$(METAL_SIGNOFF_CONFIG) $(SIGNOFF_METAL_ARGS),metal); } & \
 	{ $(call checks_run,base-checks,base-checks); $(call checks_run,eco-checks,eco-checks); \
-	  $(call checks_run,grade-checks,grade-checks); $(call checks_run,spare-checks,spare-checks); } ; \
+	  $(call checks_run,grade-checks,grade-checks); $(call checks_run,spare-checks,spare-checks); \
+	  $(call checks_run,metal-checks,metal-checks); } ; \
 	wait
 	@failed=0; for part in $(SIGNOFF_PARTS); do \
 	    status=$$(cat $(SIGNOFF_LOGS)/$$part.status 2> /dev/null || echo missing); \

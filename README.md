@@ -13,8 +13,10 @@ fields, writes the IPv4 length and checksum, UDP and IPv6 lengths and the UDP
 source port, appends the NSH (MD type 2), and hands the end-justified header to
 the egress deparser on a 1,024-bit bus. Table writes and read-backs travel in
 the same stream. It is one flat level, `catamaran_enc`, on ASAP7 with M8 and M9
-removed from the stack, at 1.0 GHz, and at 1.25 GHz in releases 1.2 and
-1.3. Release 1.3 holds spare cells for a later metal-only change.
+removed from the stack, at 1.0 GHz, and at 1.25 GHz in releases 1.2 to
+1.4. Release 1.3 holds spare cells for a later metal-only change, and
+release 1.4 is that change: it forwards an ENCAP with an incoming NSH TTL of
+0 with TTL 63, with three spare cells connected in the metal and via layers.
 
 ![Routed layout of run route-3 at small size: the five template banks along the north edge and the four next-hop banks along the south edge, named; the units in colour in the band between them, with the holding queue along the east edge; the resolver pins on the west edge and the deparser pins on the east edge; the supply grid left out](runs/images/catamaran_enc_readme.png)
 
@@ -23,7 +25,9 @@ route-3. The full routed picture with the M5 to M7 grid is
 `runs/images/catamaran_enc_routed.png`, and the same picture of release 1.2
 is `runs/images/catamaran_enc_1250mhz.png`. The cells of release 1.3, with
 its spare clusters marked in red, are drawn in
-`runs/images/catamaran_enc_spare.png` (run spare-5).
+`runs/images/catamaran_enc_spare.png` (run spare-5), and the nets and
+spare cells of release 1.4's change close up in
+`runs/images/catamaran_enc_metal.png` (run release-1.4).
 
 ## Releases
 
@@ -33,38 +37,53 @@ its spare clusters marked in red, are drawn in
 | 1.1 | 1.0 with the outer IPv6 flow label, as a functional ECO on its routed layout | signed off | fca9498 (`v1.1`), release-1.1 |
 | 1.2 | 1.1 at 1.25 GHz, from synthesis, in the same outline and pins | signed off | bae2ab0 (`v1.2`), release-1.2 |
 | 1.3 | 1.2 laid out again with 97 clusters of spare cells, for a later metal-only change | signed off | 5f41fcf (`v1.3`), release-1.3 |
+| 1.4 | 1.3 with an incoming TTL of 0 forwarded as 63, in the metal and via layers alone | SIGNOFF OPEN: one item open as a tool row (below) | release-1.4 |
 
-All four build and sign off from one checkout: `make signoff` rebuilds
+All five build and sign off from one checkout: `make signoff` rebuilds
 release 1.0 (final DEF SHA-256 c60bcf31...), the 1.1 ECO on it (final DEF
-9737dab7...), the 1.2 grade (final DEF 8aa8bbc1...) and release 1.3, and
-runs the sign-off command whole on `signoff/catamaran_enc.toml`,
-`signoff/catamaran_enc_eco.toml`, `signoff/catamaran_enc_1250mhz.toml` and
-`signoff/catamaran_enc_spare.toml`, each with its own locked limits, and
-the project's own checks on all four layouts.
+9737dab7...), the 1.2 grade (final DEF 8aa8bbc1...), release 1.3 (final
+DEF eed9fbb3...) and the change of release 1.4 on it, and runs the
+sign-off command whole on `signoff/catamaran_enc.toml`,
+`signoff/catamaran_enc_eco.toml`, `signoff/catamaran_enc_1250mhz.toml`,
+`signoff/catamaran_enc_spare.toml` and `signoff/catamaran_enc_metal.toml`,
+each with its own locked limits, and the project's own checks on all five
+layouts.
+
+Release 1.4's whole run ends SIGNOFF OPEN, not PASS, on one item that
+`signoff/pending` lists as a tool row. Sign-off's frozen check counts each
+new V1 via as an M1 change, although the via's M1 enclosure lies inside
+the cell's M1 pin and the M1 layer of the GDS keeps its geometry; a spare
+cell's output had no via in release 1.3, so no change that uses one can
+pass that item. The own check `make check-metal-gds` stands in: every base
+layer of the GDS, M1 included, keeps its geometry against release 1.3,
+V7 and above stay empty, and every difference on V1 to M7 lies on the
+wiring of one of the nine changed nets.
 
 ## Targets and results
 
 Each target of the specification is given against the measured figure of
 each release, from sign-off's whole run of it unless the row names the
-layout tool (release-1.0, release-1.1, release-1.2 and release-1.3 in
-`runs/`). Releases 1.2 and 1.3 have their own clock, port
-budgets and SRAM power in their locked limits.
+layout tool (release-1.0 to release-1.4 in `runs/`). Releases 1.2 to 1.4
+have their own clock, port budgets and SRAM power in their locked limits.
 
-| Target | 1.0 | 1.1 | 1.2 | 1.3 |
-|---|---|---|---|---|
-| Core clock at SS (0.63 V, 100 C), setup slack >= 0 | 1.0 GHz: +115.0 ps | 1.0 GHz: +50.9 ps | 1.25 GHz: +51.6 ps | 1.25 GHz: +74.5 ps |
-| Hold at FF >= 0 (1.2, 1.3: >= 5 ps, goal) | +8.0 ps | +8.0 ps | +9.9 ps | +10.2 ps |
-| Port budgets outside, desc / hdr | 400 / 500 ps | 400 / 500 ps | 320 / 400 ps | 320 / 400 ps |
-| Clock insertion delay <= 350 ps, skew <= 80 ps (flow, SS) | 300.7 / 33.1 ps | 318.2 / 49.1 ps | 297.5 / 28.2 ps | 321.6 / 37.0 ps |
-| Throughput, 1 header per cycle | 1.000 | 1.000 | 1.000 | 1.000 |
-| Latency <= 10 cycles | 7 | 7 | 7 | 7 |
-| SLVT share <= 35% of cells (own check) | 0.27% | 0.28% | 1.34% | 2.69% |
-| Die area <= 36,600 um2, aspect 1:1.5 | 36,548.9 um2 | same outline | same outline | same outline |
-| Cells <= 47,000 (synthesized / placed) | 23,392 / 27,989 | 24,501 / 29,237 | 24,411 / 29,951 | 24,411 / 31,329 (1,261 spare) |
-| Grid tracks on M6 / M7 <= 25% (own check) | 21.4% / 22.8% | same grid | same grid | same grid |
-| Signals M2 to M7, nothing on V7 and above | yes | yes | yes | yes |
-| Static IR drop <= 3% per rail | 1.28% | 1.45% | 1.64% | 2.17% |
-| Power on the workload (estimate) | 78.95 mW | 79.99 mW | 99.33 mW | 99.95 mW |
+| Target | 1.0 | 1.1 | 1.2 | 1.3 | 1.4 |
+|---|---|---|---|---|---|
+| Core clock at SS (0.63 V, 100 C), setup slack >= 0 | 1.0 GHz: +115.0 ps | 1.0 GHz: +50.9 ps | 1.25 GHz: +51.6 ps | 1.25 GHz: +74.5 ps | 1.25 GHz: +60.6 ps |
+| Hold at FF >= 0 (1.2 to 1.4: >= 5 ps, goal) | +8.0 ps | +8.0 ps | +9.9 ps | +10.2 ps | +10.2 ps |
+| Port budgets outside, desc / hdr | 400 / 500 ps | 400 / 500 ps | 320 / 400 ps | 320 / 400 ps | 320 / 400 ps |
+| Clock insertion delay <= 350 ps, skew <= 80 ps (flow, SS) | 300.7 / 33.1 ps | 318.2 / 49.1 ps | 297.7 / 28.2 ps | 321.6 / 37.0 ps | 321.6 / 37.0 ps |
+| Throughput, 1 header per cycle | 1.000 | 1.000 | 1.000 | 1.000 | 1.000 |
+| Latency <= 10 cycles | 7 | 7 | 7 | 7 | 7 |
+| SLVT share <= 35% of cells (own check) | 0.27% | 0.28% | 1.34% | 2.69% | 2.69% |
+| Die area <= 36,600 um2, aspect 1:1.5 | 36,548.9 um2 | same outline | same outline | same outline | same outline |
+| Cells <= 47,000 (synthesized / placed) | 23,392 / 27,989 | 24,501 / 29,237 | 24,411 / 29,951 | 24,411 / 31,329 (1,261 spare) | 1.3's cells, 3 spares used |
+| Grid tracks on M6 / M7 <= 25% (own check) | 21.4% / 22.8% | same grid | same grid | same grid | same grid |
+| Signals M2 to M7, nothing on V7 and above | yes | yes | yes | yes | yes |
+| Static IR drop <= 3% per rail | 1.28% | 1.45% | 1.64% | 2.17% | 2.17% |
+| Power on the workload (estimate) | 78.95 mW | 79.99 mW | 99.33 mW | 99.95 mW | 99.95 mW |
+
+The insertion and skew of release 1.2 are those of its release record
+(run release-1.2); an earlier layout run of the same layout read 297.5 ps.
 
 The requirements estimate about 50,000 instances. The design synthesizes to
 about 23,400 (release 1.0), because no beat reaches output lanes 0 to 45 and
@@ -87,7 +106,12 @@ drop rest on the SRAM's typical-only view and are estimates.
 - The spare cells of release 1.3 serve one small change through the
   nearest cluster on every edge. A second change of one kind near the same
   registers, or a select wider than about two bits in one stage, may need
-  new base masks (specification, section 16.2).
+  new base masks (specification, section 16.2). After release 1.4 the
+  descriptor input edge at the ingress registers keeps 61.1 ps (flow, SS)
+  instead of 70 ps.
+- Release 1.4: sign-off's frozen item for M1 is open as a tool row (see
+  Releases), so release 1.4 cannot pass the release bars; the own GDS
+  comparison stands in for it.
 - Mutants that survive a draw change no port in any bench cycle or cannot
   be reached; each is named in its release record.
 
@@ -100,9 +124,10 @@ drop rest on the SRAM's typical-only view and are estimates.
 | 1.0 | testbench in both simulators; sign-off's lock, design, bench, mutant and coverage checks; synthesis, floorplan, global placement and scan chains; equivalence of the placed netlist; sign-off's early run; floorplan, scan and reset checks and their bad inputs |
 | 1.1 | patched testbench in both simulators; sign-off's lock, design, bench, mutant and coverage checks |
 | 1.2 | synthesis, floorplan, global placement and scan chains; equivalence of the placed netlist; sign-off's early run |
-| 1.3 | floorplan, spare cells, global placement and scan chains from the grade's synthesis; equivalence of the placed netlist; sign-off's early run; the floorplan check with the spare cells on the legalized placement, and its bad inputs |
+| 1.3 | the layout to the GDS from the grade's synthesis, in the background beside the steps of releases 1.0 to 1.2; equivalence of the placed netlist; sign-off's early run; the floorplan check with the spare cells on the legalized placement, and its bad inputs |
+| 1.4 | patched testbench in both simulators (the TTL cases in the limits run); the netlist edit on release 1.3's routed netlist and its equivalence with the RTL; the metal-only stages from release 1.3's final database; the floorplan check of the used spare cells and its bad input; the GDS comparison with release 1.3 and its bad inputs |
 
-The routed layouts and the whole sign-off runs are left to `make signoff`.
+The whole sign-off runs are left to `make signoff`.
 
 ## Use
 
@@ -113,7 +138,8 @@ simulator:
 
 Other targets: `make syn` (synthesis), `make place` (floorplan, global
 placement and scan chains), `make gds` (clock tree, routing, ECO, fill and
-GDS), `make views` (hand-off views), `make check-view-sdc` (hand-off SDCs
+GDS), `make views` (hand-off views of the newest release, 1.4;
+`make views-1.0` to `make views-1.4` give each release's), `make check-view-sdc` (hand-off SDCs
 against the committed constraints), `make hold-census` (hold cells and
 slack by endpoint class), `make port-slack` (worst slack of each port group
 and the clock arrival at each corner), `make image` (pictures),
@@ -129,16 +155,22 @@ release 1.0 with a `grade-` prefix (`make grade-test`, `make grade-gds`,
 Release 1.3 does the same with a `spare-` prefix on the grade's synthesis
 (`make spare-gds`, `make spare-views`, `make spare-checks`,
 `make spare-check-spare-reach`, `make spare-list`) and has
-`make signoff-spare`.
+`make signoff-spare`. Release 1.4 has `make metal-test`, `make metal-netlist`
+and `make metal-netlist-equivalence` (the edit on the routed netlist and its
+proof), `make metal-gds` (the metal-only stages), `make metal-paths`,
+`make check-metal-gds`, `make metal-checks`, `make metal-drc-draws` and
+`make signoff-metal`.
 
 ## Tools
 
 The project needs the installed sign-off command `signoff` (its
 configurations are `signoff/catamaran_enc.toml` for release 1.0,
 `signoff/catamaran_enc_eco.toml` for release 1.1 and
-`signoff/catamaran_enc_1250mhz.toml` for release 1.2 and
-`signoff/catamaran_enc_spare.toml` for release 1.3, each including its
-locked limits), Verilator,
+`signoff/catamaran_enc_1250mhz.toml` for release 1.2,
+`signoff/catamaran_enc_spare.toml` for release 1.3 and
+`signoff/catamaran_enc_metal.toml` for release 1.4, each including its
+locked limits; one item of release 1.4 stands as a tool row, see Releases),
+Verilator,
 OpenROAD and KLayout, and four design tools for synthesis, place and route,
 simulation and equivalence. `tools/README.rst` names them, with their versions
 and the step each one runs. The ASAP7 kit is read where it is installed

@@ -1477,7 +1477,10 @@ V7, M8, V8, M9, V9                                           empty, stay empty
 M1 holds the cells' own wiring and pins, and the rails. The signal router
 draws no M1 wire in this block (the floorplan check on the routed DEF),
 so every connection to a spare cell's pin is a V1 via and M2 wire that a
-change can remove or add. The release that makes the change starts from
+change can remove or add. The via's M1 enclosure lies inside the cell's M1
+pin, so the M1 mask keeps its geometry, but sign-off's frozen check counts
+a new via as an M1 change. Release 1.4 found this, and its section 17.5
+gives the consequence. The release that makes the change starts from
 release 1.3's final database, whose SHA-256 the release record gives, and
 its sign-off configuration freezes the base layers against it (sign-off's
 ``frozen`` check with ``base_layers``), so that no cell is added, moved,
@@ -1596,9 +1599,9 @@ list is ``eco/ttl_zero/edits.txt``.
 On the routed netlist of release 1.3, ``flow/metal_netlist.py`` applies the
 list and compares every register input and output port of the edited
 netlist with the synthesized netlist of the patched RTL over the random
-patterns of section 14.3. Before the edit, 13 endpoints differ
-(``ingress_kind[0]`` and bits 0 to 9, 11 and 12 of ``ingress_tag``), and
-after it none. The patterns miss ``ingress_tag[10]``, which differs only
+patterns of section 14.3 (run release-1.4). Before the edit, 13
+endpoints differ (``ingress_kind[0]`` and bits 0 to 9, 11 and 12 of
+``ingress_tag``), and after it none. The patterns miss ``ingress_tag[10]``, which differs only
 for an ENCAP with TTL 0 and next-hop bit 8 set, and 194 of 14,511
 endpoints whose names differ between the netlists are not compared, so
 the values are evidence only. The edited netlist is proved equal to the
@@ -1612,7 +1615,7 @@ is the grade's tightest. The slack through each cell of the change at SS,
 with the constraints' derate of 1.05, is given in the following table from
 the flow's timer on the extracted wires, before on release 1.3's final
 database and after on release 1.4's (``make metal-plan-paths`` and ``make
-metal-paths``).
+metal-paths``, run release-1.4).
 
 =======================================  ==========  ==========  ==================================
 Path                                     Before, ps  After, ps   Endpoint

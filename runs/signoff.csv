@@ -44,6 +44,21 @@ catamaran_enc_eco,setup_slack_ns,0.050915
 catamaran_enc_eco,synth_cells,24501
 catamaran_enc_eco,timed_endpoints,27823
 catamaran_enc_eco,wire_length_um,394898
+catamaran_enc_metal,bench_headers_per_cycle,1
+catamaran_enc_metal,bench_latency_cycles,7
+catamaran_enc_metal,cell_area_um2,4687.95
+catamaran_enc_metal,core_area_um2,35204.4
+catamaran_enc_metal,die_area_um2,36548.9
+catamaran_enc_metal,excepted_endpoints,34
+catamaran_enc_metal,exceptions,9
+catamaran_enc_metal,hold_slack_ns,0.010229
+catamaran_enc_metal,max_delays_ns,0.8
+catamaran_enc_metal,period_ns,0.8
+catamaran_enc_metal,power_mw,99.9482
+catamaran_enc_metal,setup_slack_ns,0.060637
+catamaran_enc_metal,synth_cells,24372
+catamaran_enc_metal,timed_endpoints,27823
+catamaran_enc_metal,wire_length_um,383188
 catamaran_enc_spare,bench_headers_per_cycle,1
 catamaran_enc_spare,bench_latency_cycles,7
 catamaran_enc_spare,cell_area_um2,4687.95

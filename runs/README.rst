@@ -42,6 +42,7 @@ spare-3      GDS (1.3, channels)  +62       0         +9        0         0     
 spare-4      whole sign-off       +70       0         +11       0         0      4,749
 spare-5      GDS (1.3, trial)     +77       0         +10       0         0      4,927
 release-1.3  SIGNOFF PASS         +74       0         +10       0         0      4,688
+release-1.4  SIGNOFF OPEN         +61       0         +10       0         0      4,688
 ===========  ===================  ========  ========  ========  ========  =====  ==========
 
 The synthesis figures of syn-1 are the timer's report with ideal clocks and
@@ -66,4 +67,7 @@ of the final stage, and spare-4 gives sign-off's figures of its whole run.
 Spare-2 was laid out in the folder that spare-4 used later, and its cell
 area was not kept. Release-1.3 is the release run of all four releases,
 with sign-off's figures of release 1.3, whose final DEF is byte for byte
-that of spare-5.
+that of spare-5. Release-1.4 is the release run of all five releases, with
+sign-off's figures of release 1.4, the metal-only change on release 1.3's
+final database; it ends SIGNOFF OPEN on one item that stands as a tool
+row.

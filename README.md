@@ -37,7 +37,7 @@ spare cells of release 1.4's change close up in
 | 1.1 | 1.0 with the outer IPv6 flow label, as a functional ECO on its routed layout | signed off | fca9498 (`v1.1`), release-1.1 |
 | 1.2 | 1.1 at 1.25 GHz, from synthesis, in the same outline and pins | signed off | bae2ab0 (`v1.2`), release-1.2 |
 | 1.3 | 1.2 laid out again with 97 clusters of spare cells, for a later metal-only change | signed off | 5f41fcf (`v1.3`), release-1.3 |
-| 1.4 | 1.3 with an incoming TTL of 0 forwarded as 63, in the metal and via layers alone | SIGNOFF OPEN: one item open as a tool row (below) | release-1.4 |
+| 1.4 | 1.3 with an incoming TTL of 0 forwarded as 63, in the metal and via layers alone | SIGNOFF OPEN: one item open as a tool row (below) | 7919dc5 (`v1.4`), release-1.4 |
 
 All five build and sign off from one checkout: `make signoff` rebuilds
 release 1.0 (final DEF SHA-256 c60bcf31...), the 1.1 ECO on it (final DEF
@@ -110,8 +110,9 @@ drop rest on the SRAM's typical-only view and are estimates.
   descriptor input edge at the ingress registers keeps 61.1 ps (flow, SS)
   instead of 70 ps.
 - Release 1.4: sign-off's frozen item for M1 is open as a tool row (see
-  Releases), so release 1.4 cannot pass the release bars; the own GDS
-  comparison stands in for it.
+  Releases), so release 1.4 fails its release bars on that item alone
+  (run release-1.4: 30 passed, frozen failed); the own GDS comparison
+  stands in for it.
 - Mutants that survive a draw change no port in any bench cycle or cannot
   be reached; each is named in its release record.
 

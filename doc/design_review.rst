@@ -407,10 +407,24 @@ L10   The tie net keeps 16 inputs, and every input of   note        None.       
                                                                                                                 ``structure``
 ====  ================================================  ==========  ==========================================  ============================================
 
-The first sign-off run of the change found one more fault of the plan of
-release 1.3. Section 16.7 counted a connection to a spare cell as a V1 via
-and M2 wire, but the via carries an M1 enclosure, and sign-off's frozen
-check counts each new via as an M1 change. The enclosure lies inside the
-cell's pin, so the M1 mask is unchanged (L7), but the item cannot pass for
-any change that uses a spare output, which had no via in release 1.3. It
-stays open (specification, section 17.5).
+The release run of the change (run release-1.4) found one more fault, in
+the sign-off configuration rather than the layout. It is given in the
+following table.
+
+====  ================================================  ==========  ==========================================  ============================================
+ID    Failing case                                      Severity    Fix                                         Covered by
+====  ================================================  ==========  ==========================================  ============================================
+L11   The configuration froze M1 with no exception,     serious     The seven nets that the item names are      sign-off ``frozen`` (``layer/M1`` passes
+      although sections 16.7 and 17.5 let V1 change.                listed by full name under the frozen        with the exception); planted faults
+      Sign-off's frozen check compares the wires,                   check's exception, with the reason that     ``fault_L11_via_outside_exception`` and
+      vias and fill on a frozen layer, so each new V1               their via enclosures lie inside the cells'  ``fault_L11_m1_wire_outside_exception``
+      via is an M1 change, and ``layer/M1`` failed on               M1 pins and the M1 layer of the GDS is      (a new V1 via or M1 wire on ``_07647_``
+      seven nets. Release 1.4 ended SIGNOFF OPEN on a               unchanged; the row in ``signoff/pending``   fails the item); own ``check-metal-gds``
+      row that blamed the command.                                  is removed (specification, section 17.5).   and its bad input ``metal_gds_m1_added``
+                                                                                                                for an M1 wire on an excepted net
+====  ================================================  ==========  ==========================================  ============================================
+
+The exception is per net, so sign-off's item alone would pass an M1 wire
+added on one of the seven nets; the own GDS comparison, which holds the
+M1 layer equal whatever the net, stays on every build of release 1.4 for
+that case.

@@ -632,7 +632,10 @@ the tie net, and ties each input that it leaves unused to the cluster's
 TIEHI or TIELO. It changes only V1 to M7 and leaves every cell, its
 implants and M1 as they are (specification, section 16.7). The change
 starts from release 1.3's final database and freezes its base layers in
-sign-off. A change through the nearest spare NAND2 fits the slack of every
+sign-off, M1 among them. A new V1 via on a cell pin is an M1 change to
+sign-off's frozen check, so the change's configuration names each net that
+gains one under the check's exception, and no other (specification,
+section 17.5). A change through the nearest spare NAND2 fits the slack of every
 endpoint of the layout at SS (own check ``check-spare-reach``). A second
 change of one kind near the same registers, or a select wider than about
 two bits in one stage, may not (specification, section 16.2). A new

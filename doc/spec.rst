@@ -1478,9 +1478,11 @@ M1 holds the cells' own wiring and pins, and the rails. The signal router
 draws no M1 wire in this block (the floorplan check on the routed DEF),
 so every connection to a spare cell's pin is a V1 via and M2 wire that a
 change can remove or add. The via's M1 enclosure lies inside the cell's M1
-pin, so the M1 mask keeps its geometry, but sign-off's frozen check counts
-a new via as an M1 change. Release 1.4 found this, and its section 17.5
-gives the consequence. The release that makes the change starts from
+pin, so the M1 mask keeps its geometry, but sign-off's frozen check compares
+the wires, vias and fill on a frozen layer, and so counts a new via as an
+M1 change. The configuration of a change that freezes M1 therefore names
+each net that gains a V1 via under the check's exception, with this
+reason, and no other net (section 17.5). The release that makes the change starts from
 release 1.3's final database, whose SHA-256 the release record gives, and
 its sign-off configuration freezes the base layers against it (sign-off's
 ``frozen`` check with ``base_layers``), so that no cell is added, moved,
@@ -1665,7 +1667,21 @@ shape to lie on the wires of a changed net.
 
 Every new connection to a cell pin is a V1 via, whose M1 enclosure of
 18 nm by 22 nm lies inside the cell's M1 pin. The M1 layer of the GDS
-therefore stays equal, but the frozen check counts each new via as an M1
-change. The outputs of the spare cells had no via in release 1.3, so no
-change that uses a spare output can pass that item. It stays open in
-``signoff/pending`` with the GDS comparison in its place.
+therefore stays equal, but the frozen check compares the wires, vias and
+fill on each frozen layer, so each new via is an M1 change by its
+definition. The first configuration of release 1.4 froze M1 with no
+exception, against this section's plan and section 16.7, which let V1
+change, and its frozen item ``layer/M1`` failed on seven nets (run
+release-1.4). Two of the nine nets, ``_07647_`` and ``net4982``, gained
+their vias exactly where the tie net's vias stood, so the item sees no
+change on them. The configuration now lists the seven nets that the item
+names, ``_00440_``, ``_07829_``, ``_08042_``, ``spare_c010_low_net``,
+``ttl_bit0_n``, ``ttl_expired`` and ``ttl_expired_n``, each by its full
+name under the check's exception, with the reason above, and no pattern.
+Two planted faults show the exception is that narrow: a new V1 via, or a
+new M1 wire, on ``_07647_`` fails the item (design review, case L11).
+
+The exception is per net, so an M1 wire added on one of the seven nets
+would pass the item. The own GDS comparison closes that gap: it requires
+the M1 layer equal shape for shape whatever the net, and it fails on one
+added M1 rectangle (its bad input ``metal_gds_m1_added``).

@@ -30,11 +30,17 @@ sdc  = ["constraints/catamaran_enc.shift.sdc"]
 
 # The base layers, M1 with them, the pins and the outline of release 1.3
 # stay. The start is the final DEF of release 1.3, which make metal-start
-# holds to the release record's SHA-256.
+# holds to the release record's SHA-256. The seven nets excepted on M1 are
+# those whose new V1 vias the M1 item names on this layout, each by its
+# full name; the faults below show that a via or an M1 wire on any other
+# net still fails the item.
 [frozen]
 start  = "build/spare/pnr/final.def"
 keep   = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement", "base_layers"]
 layers = ["M1"]
+except = ["_00440_", "_07829_", "_08042_", "spare_c010_low_net", "ttl_bit0_n", "ttl_expired",
+          "ttl_expired_n"]
+reason = """Each of these nets gains a V1 via at a cell pin, whose M1 enclosure lies inside the cell's M1 pin, so the M1 layer of the GDS stays equal to release 1.3's shape for shape (the Catamaran-ENC specification, sections 16.7 and 17.5; own check make check-metal-gds)."""
 
 [[goal]]
 figure = "cells_added"
@@ -85,3 +91,16 @@ fails = "bench:run/test=limits"
 [[fault]]
 patch = "tests/cases/fault_T3_ttl_one_sent.patch"
 fails = "bench:run/test=limits"
+
+# The M1 exception names seven nets and no more: a new V1 via, or a new M1
+# wire, on _07647_ (rerouted by the change, not excepted) fails the item
+# (design review case L11).
+[[fault]]
+name  = "fault_L11_via_outside_exception"
+build = "python3 tests/cases/fault_L11_via_outside_exception.py via build/metal/pnr/final.def"
+fails = "frozen:layer/M1"
+
+[[fault]]
+name  = "fault_L11_m1_wire_outside_exception"
+build = "python3 tests/cases/fault_L11_via_outside_exception.py wire build/metal/pnr/final.def"
+fails = "frozen:layer/M1"

@@ -37,7 +37,7 @@ spare cells of release 1.4's change close up in
 | 1.1 | 1.0 with the outer IPv6 flow label, as a functional ECO on its routed layout | signed off | fca9498 (`v1.1`), release-1.1 |
 | 1.2 | 1.1 at 1.25 GHz, from synthesis, in the same outline and pins | signed off | bae2ab0 (`v1.2`), release-1.2 |
 | 1.3 | 1.2 laid out again with 97 clusters of spare cells, for a later metal-only change | signed off | 5f41fcf (`v1.3`), release-1.3 |
-| 1.4 | 1.3 with an incoming TTL of 0 forwarded as 63, in the metal and via layers alone | SIGNOFF OPEN: one item open as a tool row (below) | 7919dc5 (`v1.4`), release-1.4 |
+| 1.4 | 1.3 with an incoming TTL of 0 forwarded as 63, in the metal and via layers alone | SIGNOFF OPEN in run release-1.4 on a fault of its configuration (the frozen M1 item, corrected since; below) | 7919dc5 (`v1.4`), release-1.4 |
 
 All five build and sign off from one checkout: `make signoff` rebuilds
 release 1.0 (final DEF SHA-256 c60bcf31...), the 1.1 ECO on it (final DEF
@@ -49,15 +49,17 @@ sign-off command whole on `signoff/catamaran_enc.toml`,
 each with its own locked limits, and the project's own checks on all five
 layouts.
 
-Release 1.4's whole run ends SIGNOFF OPEN, not PASS, on one item that
-`signoff/pending` lists as a tool row. Sign-off's frozen check counts each
-new V1 via as an M1 change, although the via's M1 enclosure lies inside
-the cell's M1 pin and the M1 layer of the GDS keeps its geometry; a spare
-cell's output had no via in release 1.3, so no change that uses one can
-pass that item. The own check `make check-metal-gds` stands in: every base
-layer of the GDS, M1 included, keeps its geometry against release 1.3,
-V7 and above stay empty, and every difference on V1 to M7 lies on the
-wiring of one of the nine changed nets.
+Release 1.4 adds V1 vias on the pins of the cells that its change uses.
+Sign-off's frozen check compares the wires, vias and fill on each frozen
+layer, so each new via is an M1 change by its definition, although the
+via's M1 enclosure lies inside the cell's M1 pin and the M1 layer of the
+GDS keeps its geometry. The configuration names the seven nets whose vias
+the check reports under its exception, with that reason, and two planted
+faults show that a via or an M1 wire on any other net still fails it. The
+own check `make check-metal-gds` holds every base layer of the GDS, M1
+included, to release 1.3's geometry whatever the net, keeps V7 and above
+empty, and requires every difference on V1 to M7 to lie on the wiring of
+one of the nine changed nets.
 
 ## Targets and results
 
@@ -109,10 +111,6 @@ drop rest on the SRAM's typical-only view and are estimates.
   new base masks (specification, section 16.2). After release 1.4 the
   descriptor input edge at the ingress registers keeps 61.1 ps (flow, SS)
   instead of 70 ps.
-- Release 1.4: sign-off's frozen item for M1 is open as a tool row (see
-  Releases), so release 1.4 fails its release bars on that item alone
-  (run release-1.4: 30 passed, frozen failed); the own GDS comparison
-  stands in for it.
 - Mutants that survive a draw change no port in any bench cycle or cannot
   be reached; each is named in its release record.
 
@@ -170,7 +168,7 @@ configurations are `signoff/catamaran_enc.toml` for release 1.0,
 `signoff/catamaran_enc_1250mhz.toml` for release 1.2,
 `signoff/catamaran_enc_spare.toml` for release 1.3 and
 `signoff/catamaran_enc_metal.toml` for release 1.4, each including its
-locked limits; one item of release 1.4 stands as a tool row, see Releases),
+locked limits),
 Verilator,
 OpenROAD and KLayout, and four design tools for synthesis, place and route,
 simulation and equivalence. `tools/README.rst` names them, with their versions

@@ -179,3 +179,4 @@ include flow/grade.mk
 include flow/spare.mk
 include flow/metal.mk
 include checks/metal_gds.mk
+include flow/compact.mk

@@ -46,17 +46,35 @@ set east_free_range     {12.0 40.0}
 set pin_layers_allowed  {M4 M6}
 set bump_size           16.0
 set bump_pitch          40.0
+set target_die_area     {}
+set target_final_utilization {}
+
+# A release with targets of its own names a file that sets them anew
+# (PNR_CHECK_TARGETS), and the settings files that it lays out with
+# (PNR_CHECK_SETTINGS), read after flow/settings.tcl.
+if {[info exists ::env(PNR_CHECK_TARGETS)] && $::env(PNR_CHECK_TARGETS) ne ""} {
+    source $::env(PNR_CHECK_TARGETS)
+}
 
 proc check_run {} {
     set root [pwd]
     source $root/flow/settings.tcl
+    if {[info exists ::env(PNR_CHECK_SETTINGS)]} {
+        foreach path $::env(PNR_CHECK_SETTINGS) {
+            source $root/$path
+        }
+    }
     source $root/flow/track_share.tcl
 
     # ------------------------------------------------------------------------
     # Settings
     # ------------------------------------------------------------------------
 
-    expect {$core_utilization == $::target_utilization} "settings: core utilization $core_utilization"
+    if {$fixed_core_width eq ""} {
+        expect {$core_utilization == $::target_utilization} "settings: core utilization $core_utilization"
+    } else {
+        pass "settings: core width fixed at $fixed_core_width um, so the utilization follows from the netlist"
+    }
     expect {$core_aspect == $::target_aspect} "settings: aspect $core_aspect"
     expect {$bottom_layer eq $::target_bottom_layer && $top_layer eq $::target_top_layer} \
         "settings: signal layers $bottom_layer to $top_layer"
@@ -121,6 +139,28 @@ proc check_run {} {
     set tech  [ord::get_db_tech]
     set core  [$block getCoreArea]
     set die   [$block getDieArea]
+
+    # A release with a die-area target holds the checked layout to it, and
+    # to its planned utilization with the SRAMs counted, fill left out.
+    if {$::target_die_area ne ""} {
+        set die_area [expr {double([$die dx]) * [$die dy] / $units / $units}]
+        expect {$die_area <= $::target_die_area} \
+            [format "floorplan: die area %.1f um2 of the checked layout, at most %.1f" $die_area $::target_die_area]
+    }
+    if {$::target_final_utilization ne ""} {
+        set used 0.0
+        foreach inst [$block getInsts] {
+            set master [$inst getMaster]
+            if {[$master getType] in {CORE_SPACER CORE_WELLTAP ENDCAP_PRE ENDCAP}} {
+                continue
+            }
+            set used [expr {$used + double([$master getWidth]) * [$master getHeight] / $units / $units}]
+        }
+        set core_area [expr {double([$core dx]) * [$core dy] / $units / $units}]
+        expect {$used / $core_area <= $::target_final_utilization} \
+            [format "floorplan: utilization %.2f%% of the checked layout (cells and SRAMs over the core), at most %.0f%%" \
+                [expr {100 * $used / $core_area}] [expr {100 * $::target_final_utilization}]]
+    }
 
     # ------------------------------------------------------------------------
     # SRAM rows

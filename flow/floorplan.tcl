@@ -134,6 +134,17 @@ set bump_x0 [snap_to_track $bump_layer x [expr {$core_lx + $bump_core_margin + $
 set bump_y0 [snap_to_track M6 y [expr {$core_ly + $bump_core_margin + $bump_size / 2.0}]]
 set bump_columns [expr {int(($core_ux - $bump_x0 - $bump_size / 2.0) / $bump_pitch) + 1}]
 set bump_rows    [expr {int(($core_uy - $bump_y0 - $bump_size / 2.0) / $bump_pitch) + 1}]
+
+# A release that centres the array instead fits as many pads as the core
+# holds with bump_core_margin on each side, and centres them on the core.
+if {[info exists bump_centred] && $bump_centred} {
+    set core_w [expr {$core_ux - $core_lx}]
+    set core_h [expr {$core_uy - $core_ly}]
+    set bump_columns [expr {int(($core_w - 2 * $bump_core_margin - $bump_size) / $bump_pitch) + 1}]
+    set bump_rows    [expr {int(($core_h - 2 * $bump_core_margin - $bump_size) / $bump_pitch) + 1}]
+    set bump_x0 [snap_to_track $bump_layer x [expr {$core_lx + ($core_w - ($bump_columns - 1) * $bump_pitch) / 2.0}]]
+    set bump_y0 [snap_to_track M6 y [expr {$core_ly + ($core_h - ($bump_rows - 1) * $bump_pitch) / 2.0}]]
+}
 set bump_nets [list $bump_first_net [expr {$bump_first_net eq $power_net ? $ground_net : $power_net}]]
 
 set bump_openings {}
@@ -199,10 +210,15 @@ foreach inst $template_banks {
     incr index
 }
 
-# Next-hop banks share the east end of the template row.
+# Next-hop banks share the east end of the template row, or, where the
+# settings align them west, its west end.
 set index 0
 foreach inst $nexthop_banks {
-    set x [expr {$row_east - ($nexthop_count - $index) * $bank_pitch + $channel}]
+    if {[info exists nexthop_align] && $nexthop_align eq "west"} {
+        set x [expr {$core_lx + $channel + $index * $bank_pitch}]
+    } else {
+        set x [expr {$row_east - ($nexthop_count - $index) * $bank_pitch + $channel}]
+    }
     place_bank $inst $x $core_ly $nexthop_orient
     incr index
 }

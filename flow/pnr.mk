@@ -164,7 +164,8 @@ dplace: $(PNR_BUILD)/7_dplace.odb $(PNR_BUILD)/catamaran_enc_placed.png
 
 CHECK_DEF ?= $(PNR_BUILD)/7_dplace.def
 CHECK_RUN  = PNR_CHECK_FLOORPLAN_DEF=$(PNR_BUILD)/1_floorplan.def PNR_CHECK_SPARE_DEF=$(PNR_BUILD)/2_spares.def \
-             PNR_CHECK_SPARES_USED="$(CHECK_SPARES_USED)" $(OPENROAD) -exit checks/check_floorplan.tcl
+             PNR_CHECK_SPARES_USED="$(CHECK_SPARES_USED)" PNR_CHECK_SETTINGS="$(CHECK_SETTINGS)" \
+             PNR_CHECK_TARGETS="$(CHECK_TARGETS)" $(OPENROAD) -exit checks/check_floorplan.tcl
 
 check-floorplan: $(PNR_BUILD)/7_dplace.odb $(PNR_BUILD)/catamaran_enc.bumps.toml
 	PNR_CHECK_DEF=$(CHECK_DEF) $(CHECK_RUN)
@@ -329,6 +330,20 @@ $(PNR_BUILD)/reports/stages.rpt: $(FINAL_DEF) flow/stage_slack.tcl $(PNR_SDC)
 
 stage-slack: $(PNR_BUILD)/reports/stages.rpt
 
+# Figures that judge a floorplan on a placed or globally routed stage: the
+# same-cycle address path, template read data, port edges, the SRAM clock
+# pins' slew and the clock arrival, at SS
+.PHONY: floorplan-paths
+PATHS_STAGE ?= 9_groute
+
+$(PNR_BUILD)/reports/plan_paths.%.rpt: $(PNR_BUILD)/%.odb flow/floorplan_paths.tcl
+	@mkdir -p $(@D)
+	PNR_PATHS_STAGE=$* PNR_PATHS_REPORT=$@ $(PNR) flow/floorplan_paths.tcl > $(basename $@).log 2>&1 \
+	    || { tail -n 30 $(basename $@).log; exit 1; }
+
+floorplan-paths: $(PNR_BUILD)/reports/plan_paths.$(PATHS_STAGE).rpt
+	@cat $<
+
 # ----------------------------------------------------------------------------
 # Reach of the spare cells
 # ----------------------------------------------------------------------------
@@ -477,12 +492,14 @@ include checks/targets.mk
 
 # Every release's layout is brought up to date first, one after another:
 # release 1.0 through the GDS, the 1.1 ECO on it, the grade and its
-# spare-cell layout from the grade's synthesis, and the metal-only change
-# on that. The sign-off command then runs whole on each configuration, three
-# runs side by side (1.0 then 1.1, 1.2 then 1.3, 1.4), while the project's
-# own checks, the hand-off views, the hold census, the port-slack report and
-# the pictures of every release run beside them, whatever the verdicts. The command keeps a recipe line of its
-# own, apart from $(MAKE), so that make -n never starts it.
+# spare-cell layout from the grade's synthesis, the metal-only change on
+# that, and the compact outline from its own synthesis. The sign-off
+# command then runs whole on each configuration, three runs side by side
+# (1.0 then 1.1, 1.2 then 1.3, 1.4 then 1.5), while the project's own
+# checks, the hand-off views, the hold census, the port-slack report and
+# the pictures of every release run beside them, whatever the verdicts.
+# The command keeps a recipe line of its own, apart from $(MAKE), so that
+# make -n never starts it.
 SIGNOFF_CONFIG := signoff/catamaran_enc.toml
 SIGNOFF_LOGS   := build/signoff/logs
 
@@ -495,18 +512,21 @@ layouts: $(FINAL_GDS) $(FINAL_DEF) $(PNR_BUILD)/final.v
 	@$(MAKE) --no-print-directory grade-gds
 	@$(MAKE) --no-print-directory spare-gds
 	@$(MAKE) --no-print-directory metal-gds metal-syn
+	@$(MAKE) --no-print-directory compact-gds
 
 base-checks: $(FINAL_GDS) $(FINAL_DEF) $(PNR_BUILD)/final.v
 	@$(MAKE) --no-print-directory check-floorplan CHECK_DEF=$(FINAL_DEF) check-scan check-reset-x \
 	    check-targets check-view-sdc test-view-sdc-check release-views hold-census port-slack stage-slack image
 
 # $(call signoff_run,CONFIG,NAME) runs the command on CONFIG and keeps its
-# output and exit status under SIGNOFF_LOGS/NAME. SIGNOFF_SPARE_ARGS and
-# SIGNOFF_METAL_ARGS add options to release 1.3's or 1.4's run alone, such
+# output and exit status under SIGNOFF_LOGS/NAME. SIGNOFF_SPARE_ARGS,
+# SIGNOFF_METAL_ARGS and SIGNOFF_COMPACT_ARGS add options to release 1.3's,
+# 1.4's or 1.5's run alone, such
 # as --record, because the runs side by side must not write
 # runs/signoff.csv at once.
 SIGNOFF_SPARE_ARGS ?=
 SIGNOFF_METAL_ARGS ?=
+SIGNOFF_COMPACT_ARGS ?=
 signoff_run = signoff run $(1) $(SIGNOFF_ARGS) > $(SIGNOFF_LOGS)/$(2).log 2>&1; \
     echo $$? > $(SIGNOFF_LOGS)/$(2).status; echo "$(2): $$(tail -n 1 $(SIGNOFF_LOGS)/$(2).log)"
 
@@ -514,17 +534,19 @@ signoff_run = signoff run $(1) $(SIGNOFF_ARGS) > $(SIGNOFF_LOGS)/$(2).log 2>&1; 
 checks_run = $(MAKE) --no-print-directory $(1) > $(SIGNOFF_LOGS)/$(2).log 2>&1; \
     echo $$? > $(SIGNOFF_LOGS)/$(2).status; echo "$(2): exit $$(cat $(SIGNOFF_LOGS)/$(2).status)"
 
-SIGNOFF_PARTS := base eco grade spare metal base-checks eco-checks grade-checks spare-checks metal-checks
+SIGNOFF_PARTS := base eco grade spare metal compact base-checks eco-checks grade-checks spare-checks metal-checks \
+                 compact-checks
 
 signoff: layouts
 	@rm -rf $(SIGNOFF_LOGS) && mkdir -p $(SIGNOFF_LOGS)
 	@{ $(call signoff_run,$(SIGNOFF_CONFIG),base); $(call signoff_run,$(ECO_SIGNOFF_CONFIG),eco); } & \
 	{ $(call signoff_run,$(GRADE_SIGNOFF_CONFIG),grade); \
 	  $(call signoff_run,$(SPARE_SIGNOFF_CONFIG) $(SIGNOFF_SPARE_ARGS),spare); } & \
-	{ $(call signoff_run,$(METAL_SIGNOFF_CONFIG) $(SIGNOFF_METAL_ARGS),metal); } & \
+	{ $(call signoff_run,$(METAL_SIGNOFF_CONFIG) $(SIGNOFF_METAL_ARGS),metal); \
+	  $(call signoff_run,$(COMPACT_SIGNOFF_CONFIG) $(SIGNOFF_COMPACT_ARGS),compact); } & \
 	{ $(call checks_run,base-checks,base-checks); $(call checks_run,eco-checks,eco-checks); \
 	  $(call checks_run,grade-checks,grade-checks); $(call checks_run,spare-checks,spare-checks); \
-	  $(call checks_run,metal-checks,metal-checks); } ; \
+	  $(call checks_run,metal-checks,metal-checks); $(call checks_run,compact-checks,compact-checks); } ; \
 	wait
 	@failed=0; for part in $(SIGNOFF_PARTS); do \
 	    status=$$(cat $(SIGNOFF_LOGS)/$$part.status 2> /dev/null || echo missing); \

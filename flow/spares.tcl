@@ -355,7 +355,8 @@ set trial_reach [dbu [expr {$spare_reach - $spare_trial_drift}]]
 lassign [worst_reach] worst worst_at
 while {$worst > $trial_reach} {
     if {[llength $clusters] > 2 * $lattice_count} {
-        error "spares: the lattice leaves too many row sites out of reach"
+        error [format "spares: the lattice leaves too many row sites out of reach: %d clusters (%d on the lattice), a sample %.3f um from its nearest cluster at (%.3f, %.3f)" \
+            [llength $clusters] $lattice_count [microns $worst] [microns [lindex $worst_at 0]] [microns [lindex $worst_at 1]]]
     }
     make_cluster {*}$worst_at open
     lassign [worst_reach] worst worst_at

@@ -428,3 +428,49 @@ The exception is per net, so sign-off's item alone would pass an M1 wire
 added on one of the seven nets; the own GDS comparison, which holds the
 M1 layer equal whatever the net, stays on every build of release 1.4 for
 that case.
+
+7. Findings on the release 1.5 plan
+===================================
+
+The plan of the compact outline (the Catamaran-ENC specification, section
+18) was read once for about ten minutes against the requirements and
+sections 10 to 12, 15, 16 and 18, hunting the faults of a shrink by
+working its budgets through again. The pin counts against both edges,
+the east strip's load, the pin channels' capacity for the template row,
+the clock tree's reach, the area table, the die, the row count and the
+M6 and M7 shares held. The findings and their disposition are given in
+the following table.
+
+====  ================================================  ==========  ==========================================  ============================================
+ID    Failing case                                      Severity    Fix                                         Covered by
+====  ================================================  ==========  ==========================================  ============================================
+R1    The requirements' starting utilization of 46%     serious     Section 18.1 states that the 46% sized the  own ``compact-check-floorplan`` (55% at the
+      and the die goal of 31,000 um2 cannot both                    outline of releases 1.0 to 1.4 and that     floorplan, at most 61% on the layout, die
+      hold: the compact core starts at 54.8%, and 46%               release 1.5's die goal replaces it, and     at most 31,000 um2) and its bad input
+      would need a die of about 36,740 um2.                         the README lists the 46% as not met by      ``compact_die_grown``; README, open items
+                                                                    release 1.5.
+R2    The flow repairs to 70 ps only up to global       serious     None to the plan: release 1.3 had +7.8 ps   own ``compact-check-spare-reach`` on the
+      routing, and run compact-2 had +11.1 ps after                 after the tree and +77.0 ps at the end.     final layout, sign-off ``slack``
+      the tree, where no spare change would fit.                    The reach check judges the final layout.
+R3    Hold repair puts delay cells after the address    serious     The path is reported on the routed layout,  own ``compact-floorplan-paths`` on the final
+      multiplexer of the same-cycle path, which took                not at placement (section 18.3), and        database; sign-off ``slack`` at SS and FF
+      170 ps at SS in run grade-2, more than the                    sign-off times it at every corner.
+      +154.2 ps at placement.
+R4    The south-east corner, now holding the holding    serious     Sign-off's IR drop on the layout decides;   sign-off ``ir`` (run release-1.5); the
+      queue, lies 54 um from the nearest pads of each               section 18.4 gives its figure, and M5 is    floorplan's track check for M6 and M7
+      rail, and the spreading law of section 11.4                   widened first if it is over.
+      gives about 3.1%, over the limit.
+R5    A density of 0.56 in a 42.6 um band allows        serious     Zero overflow is required before detailed   runs compact-2 to compact-8; the global
+      hot spots above the 0.55 that overflowed in the               routing. A density of 0.52 was tried and    route stage stops on any overflow
+      grade; run compact-2 ended with a track over.                 overflowed more (run compact-5); the
+                                                                    placer's routability target of 0.9 cleared
+                                                                    it (run compact-8).
+R6    The die keeps 70.9 um2 below the goal, and the    minor       Section 18.2 states it.                     none (documents)
+      next legal row count (788) gives 31,240 um2, so
+      growth can only be taken by utilization.
+R7    The channel leaves two sites, not one, beside a   note        Corrected.                                  none (documents)
+      cluster.
+R8    It is the east edge that moves 12.04 um, with     note        Corrected in section 18.5 and in the        none (documents)
+      the deparser's channel; the west edge becomes                 integration notes.
+      19.44 um shorter.
+====  ================================================  ==========  ==========================================  ============================================

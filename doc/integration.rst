@@ -692,3 +692,67 @@ slack at SS in the layout tool after the change (70 ps in release 1.3),
 so a further change there is timed against that figure. The spare-cell
 table of section 11.2 marks the used cells.
 
+
+13. Release 1.5
+===============
+
+13.1 What changes for the neighbours
+------------------------------------
+
+Release 1.5 has release 1.4's function, ports, pin order, clock, port
+budgets and scan chains, laid out anew in a smaller outline (the
+Catamaran-ENC specification, section 18). The die is 143.910 x 214.920 um
+(30,929.1 um2), against 155.952 x 234.360 um in releases 1.0 to 1.4, and
+the core lies 1.458 um inside the east and west edges and 2.160 um inside
+the north and south edges, as before. Every hand-off view is new (``make
+views``, in ``build/compact/pnr/views``), the LEF abstract included.
+
+The pin positions that the neighbours see are given in the following
+table, in die coordinates from the south-west corner, from the final DEF
+of release 1.5.
+
+=====================================  ====  ============================================
+Pins                                   Edge  Position
+=====================================  ====  ============================================
+``desc_valid`` (northmost)             west  y = 124.764 um, M4
+``clk``                                west  y = 109.548 um, M4
+``scan_in[0]`` (southmost)             west  y = 90.156 um, M4
+``hdr_valid`` (northmost)              east  x = 143.910 um, y = 212.940 um, M4
+``hdr_data[1023]`` (lane 0, bit 7)     east  y = 210.492 um, M4
+``hdr_data[0]``                        east  y = 5.200 um, M6
+``scan_out[0]`` (southmost)            east  y = 2.000 um, M6
+=====================================  ====  ============================================
+
+The west pins keep their distance from the south edge, so the resolver's
+abutment moves only with the die's west edge, which is 19.44 um shorter.
+The east edge lies 12.04 um further west than in release 1.4, so the
+deparser's channel must take that much more width or the deparser moves
+with it, and its pins spread over 210.9 um instead of 230.4 um.
+
+13.2 Bump openings
+------------------
+
+The openings form a centred array of 4 columns by 5 rows, 10 for each
+net, against 4 by 6 before. They are given in the following table (die
+coordinates, from ``build/compact/pnr/catamaran_enc.bump_openings.txt``).
+
+======================  ==========================================  ============
+Column x                Row y, k = 0 to 4                           Net at k = 0
+======================  ==========================================  ============
+3.984 to 19.984 um      19.472 + 40 k to 35.472 + 40 k um           VDD
+43.984 to 59.984 um     same                                        VSS
+83.984 to 99.984 um     same                                        VDD
+123.984 to 139.984 um   same                                        VSS
+======================  ==========================================  ============
+
+The chip's bump grid must put a bump of the right net over each of these.
+The feed points of sign-off's IR-drop analysis are in
+``signoff/catamaran_enc_compact.bumps.toml``.
+
+13.3 Spare cells
+----------------
+
+Release 1.5 holds 92 clusters of the same 13 cells (1,196 spare cells),
+placed anew for the compact rows, none of them used. The spare-cell table
+of section 11.2 is that of releases 1.3 and 1.4 and does not apply to
+release 1.5, whose clusters the final DEF names under the same prefix.

@@ -619,7 +619,7 @@ Next-hop row                       ``nexthop_bank0..3``, R0, south edge, under
 Pin channel                        9.990 um (185 sites) west of every bank
 Bank pitch                         26.710 um
 East strip free of macros          19.406 um
-Row halo                           1.080 um east and west, 0.540 um north and south
+Row halo                           1.080 um east and west, 2.160 um north and south
 Band between the rows              62.0 um
 =================================  =================================================
 
@@ -1685,3 +1685,278 @@ The exception is per net, so an M1 wire added on one of the seven nets
 would pass the item. The own GDS comparison closes that gap: it requires
 the M1 layer equal shape for shape whatever the net, and it fails on one
 added M1 rectangle (its bad input ``metal_gds_m1_added``).
+
+18. Release 1.5, the compact outline
+====================================
+
+18.1 Release
+------------
+
+The chip carries eight instances, so every square micron of the block is
+paid eight times. The outline of release 1.0 was sized for a starting
+utilization of 46% while the cost of losing M8 and M9 was unknown, and
+release 1.3 fills it to about 50% with the SRAMs counted (section 16.8).
+Release 1.5 has the function of release 1.4, the flow label and the TTL
+rule of 0 included, at the grade's clock of 1.25 GHz, in an outline whose
+die is at most 31,000 um2, at least 15% below the 36,548.9 um2 of releases
+1.0 to 1.4.
+
+The release is built from synthesis, as release 1.4's reference netlist
+is: the locked RTL with the two patches of ``eco/`` applied to a copy,
+synthesized with the grade's script and constraints. No unit, macro or
+bit is removed, and nothing is added to reach a size. The layout uses the
+scripts of releases 1.2 and 1.3, the spare-cell stage included, with a
+settings file of its own that gives the outline, the macro channels, the
+bump array and the placement. Its limits are locked in their own file,
+which holds the grade's clocks, budgets and SRAM power and the die-area
+goal, and its sign-off configuration includes them with its own bump
+feed points.
+
+The starting utilization of 46% in the requirements sized the outline of
+releases 1.0 to 1.4. It cannot hold together with the die goal, because
+the same cells and SRAMs at 46% need a core of about 35,400 um2 and a die
+of about 36,700 um2. Release 1.5 is therefore sized to the die goal, and
+its floorplan check holds the planned utilization of this section
+instead of 46% (design review, case R1).
+
+18.2 Area budget
+----------------
+
+The synthesized netlist of the patched copy holds 24,381 cells, of which
+6,000 are flip-flops and 15 clock gates, in 3,640.0 um2 (run compact-1).
+The nine macros take 9 x 16.72 x 84.0 = 12,640.3 um2. The layout adds the
+scan flip-flops' extra area, the spare cells, the clock tree, and the
+repair and hold buffers, whose share release 1.3 measured from its
+detailed placement to its final database. The budget is given in the
+following table, in um2.
+
+=================================  ============  ==========================================
+Item                               Area          Source
+=================================  ============  ==========================================
+Synthesized cells                  3,640         run compact-1
+Scan flip-flops, 0.073 um2 each    438           5,998 swapped flip-flops
+Spare cells                        about 130     about 90 clusters of 1.458 um2
+Taps, repair at placement          about 500     release 1.3, floorplan to placement
+Clock tree, hold, repair after     about 210     release 1.3, placement to final
+the tree
+Cells in all                       about 4,920
+SRAMs                              12,640
+Total                              about 17,560
+=================================  ============  ==========================================
+
+At the 46% of the first outline these would need 38,200 um2 of core. The
+compact core is sized instead to the die goal. Its width is 140.994 um
+(2,611 sites), which gives a target of 783 rows at 1:1.5, and the row
+count moves to the nearest count of 4 modulo 8 (section 10.1), 780 rows.
+The outline is given in the following table.
+
+====================================  ==========================================
+Quantity                              Value
+====================================  ==========================================
+Core width                            140.994 um (2,611 sites of 0.054 um)
+Core height                           210.600 um (780 rows of 0.27 um)
+Core area                             29,693.3 um2
+Die                                   143.910 x 214.920 um
+Die area                              30,929.1 um2, 15.4% below 36,548.9 um2
+Height to width, die                  1.4934
+Utilization at the floorplan          54.8% (cells and SRAMs over the core)
+Utilization, final, planned           about 59%
+====================================  ==========================================
+
+The SRAMs, their halos and their pin channels take about 20,500 um2 of the
+core, which leaves about 9,200 um2 for about 4,900 um2 of cells, a local
+density of about 53% against 33% in release 1.3. The placement density is
+raised from the grade's 0.50 to 0.56 so that the placer can hold the
+cells, and the global router, not the area, sets the limit of the shrink.
+The die keeps only 70.9 um2 below the goal, and the next row count that
+keeps the template pins on tracks (788) would give 31,240 um2, so a larger
+netlist can only be taken by utilization (design review, case R6).
+
+18.3 Floorplan
+--------------
+
+At 210.6 um of core height, the macro rows of section 10.3 leave a band of
+42.6 um between them, against 62.0 um in releases 1.0 to 1.4. The band
+holds the ingress, the stages, the merge, fixup and aligner, and the
+640-bit template row enters it from the north across the whole width.
+The arrangements that were weighed are given in the following table.
+
+=======================================  ==============================================
+Arrangement                              Finding
+=======================================  ==============================================
+Macros turned by 90 degrees (84.0 um     Two banks per row across 141 um, so five rows
+wide)                                    of banks cut the band into strips, and the
+                                         pins face north or south, away from the
+                                         registers of the other rows. Rejected.
+All nine banks in one row                9 x 16.72 um of macro alone exceeds the core
+                                         width. Rejected.
+Rows of section 10.3, next-hop row at    Laid out in run compact-1: the holding queue
+the east end (under template banks 1     and header registers have only the 10.4 um
+to 4)                                    east strip, the south-west corner is left
+                                         to the ingress overflow.
+Rows of section 10.3, next-hop row at    Laid out in run compact-2: the south-east
+the west end (under template banks 0     corner of 36 x 84 um, beside the east pins,
+to 3)                                    takes the holding queue and the header
+                                         registers.
+=======================================  ==============================================
+
+The two row arrangements were placed and globally routed on the same
+netlist, density and settings. Their figures are given in the following
+table (setup slack at SS in the layout tool, ``make
+compact-floorplan-paths``).
+
+===============================================  ==============  ==============
+Figure                                           compact-1,      compact-2,
+                                                 next-hop east   next-hop west
+===============================================  ==============  ==============
+Same-cycle address path, detailed placement      +111.7 ps       +154.2 ps
+Template read data into the stage-3 registers    +87.1 ps        +101.2 ps
+Header outputs                                   +77.7 ps        +86.7 ps
+Descriptor inputs                                +66.3 ps        +83.0 ps
+Worst setup after the clock tree                 -81.3 ps        +11.1 ps
+Global route, overflow at the end                7 tracks        1 track
+Global route, wire length                        484,162 um      425,047 um
+Global route, M6 / M7 usage                      31.0% / 16.1%   24.6% / 15.5%
+===============================================  ==============  ==============
+
+The next-hop row is therefore placed at the west end. The same-cycle path
+of section 3.2 keeps its length, because the horizontal run between the
+pin edges of ``nexthop_bank0`` and ``template_bank4`` is the 104.4 um that
+``nexthop_bank3`` and ``template_bank0`` have in the other order, and its
+vertical run shrinks to at most 210.6 - 84 + 6 - 32 = 100.6 um. The SRAM
+clock pins keep their place within 6 um of the band, so the clock tree
+reaches them as in release 1.3. The 1,036 header outputs leave from the
+south-east corner and the east strip, where their registers lie.
+
+A spare cluster is 6.912 um wide (section 16.3), and a pin channel holds
+it only if the channel less the two halos of 1.080 um and the two end taps
+of 0.108 um is at least that wide, so the channel must be 9.288 um or more.
+With the grade's rule of an east strip of at least 12 um the channel is
+9.072 um, and the SRAM input pins halfway up a bank lie 30 um from any
+cluster, which the spare stage refuses. The compact outline therefore
+keeps an east strip of at least 10.4 um, which makes the channel 9.396 um
+(174 sites) and leaves two sites to spare. The rows are given in the
+following table.
+
+=================================  =================================================
+Item                               Value
+=================================  =================================================
+Template row                       ``template_bank0..4``, MX, north edge, west to
+                                   east by index from the west end of the core
+Next-hop row                       ``nexthop_bank0..3``, R0, south edge, under
+                                   ``template_bank0..3``, same west end
+Pin channel                        9.396 um (174 sites) west of every bank
+Bank pitch                         26.116 um
+East strip free of macros          10.414 um, and 36.5 um south of the template
+                                   row's east end
+Row halo                           1.080 um east and west, 2.160 um north and south
+Band between the rows              42.6 um
+=================================  =================================================
+
+18.4 Power grid and IR drop
+---------------------------
+
+The straps keep the widths and pitches of section 11.3, so M6 keeps 22% of
+its tracks and M5 18%. The bump array is centred on the core, as section
+11.2 plans, with each pad at least 2.4 um inside the core edge: the
+compact core holds 4 columns by 5 rows of openings, 10 for each net,
+against 24 in releases 1.0 to 1.4. The own track check of the floorplan
+gives 21.6% of M6 and 22.7% of M7 (20 openings of 256 um2 take 17.2% of
+M7 over a core of 29,693 um2), within the limit of 25%.
+
+The design power is the grade's 100 mW, of which 45 mW are the nine SRAMs
+at 5 mW. At 0.70 V that is 143 mA on each rail, or 14.3 mA for each pad,
+against 11.9 mA for each of the 12 pads of release 1.3. The drop follows
+the current of one pad, since the pads keep their 40 um grid and the
+distances from a pad to its farthest load. Release 1.3 measured 2.17% on
+VSS at 99.95 mW (run release-1.3), so the compact outline is expected at
+about 2.17 x 14.3 / 11.9 = 2.6%, within the limit of 3% but with little
+margin. The review found that the holding queue, now in the south-east
+corner, lies 54 um from the nearest pads of each rail, which the spreading
+law of section 11.4 puts at about 3.1% (design review, case R4). If
+sign-off measures more than 3%, the M5 straps, which have no track limit,
+are widened before any pad or strap of M6 and M7 is moved. On the layout
+of run compact-9, sign-off measured 99.75 mW and drops of 1.86% on VDD (at
+``template_bank3``'s clock buffer) and 2.17% on VSS (at a clock leaf
+buffer at 108, 52 um), so the grid stays as it is. These figures rest on
+the typical-only SRAM view and are estimates.
+
+After the straps and openings, 78% of the M6 tracks and 77% of the M7
+tracks remain for signals. The buses that need them are the 640-bit
+template row (vertical, M5 and M7 in the pin channels), the 1,036-bit
+path to the east pins (horizontal, M4 and M6) and the aligner's shift
+selects. At global route in run compact-2 signals used 24.6% of M6 and
+15.5% of M7.
+
+18.5 Pins
+---------
+
+The pin order is that of the integration notes, section 2, for both
+neighbours. The west pins (151) lie in the band 4 um clear of each macro
+row, between 90.16 and 124.76 um from the die's south edge, 34.6 um
+against 54.0 um in release 1.3, so on each of M4 and M6 about 76 pins
+share the span at 0.46 um, against track pitches of 0.048 um (M4) and
+0.064 um (M6). The east pins (1,052) use the whole edge, 2 um clear of
+each corner, 526 on each layer at 0.40 um. Both fit, with the M6 pins off
+the strap tracks. The die is 12.04 um narrower, so the east edge and the
+deparser's channel move west by that much, and 19.44 um lower, so the
+west edge is shorter. The west pins keep their distance from the south
+edge, and the resolver's abutment and the deparser's channel follow the
+new pin positions, which the integration notes give.
+
+18.6 Spare cells
+----------------
+
+The spare stage counts the clusters anew for the compact rows, with the
+mix, reach and lattice of section 16. Every edge is repaired to the 70 ps
+of section 16.4 from placement to global routing, the ingress edge
+included, which release 1.4 left at 61.1 ps after its change.
+
+18.7 Layout
+-----------
+
+The floorplan was judged at placement and global routing, and detailed
+routing started only once global routing ended with no overflow. The runs
+are given in the following table (worst setup slack at SS in the layout
+tool).
+
+==========  ====================================  =========  ==========  ========
+Run         Change                                Placement  Tree        Overflow
+==========  ====================================  =========  ==========  ========
+compact-1   rows of section 10.3                  +58.0 ps   -81.3 ps    7
+compact-2   next-hop row at the west end          +66.6 ps   +11.1 ps    1
+compact-3   stage-3 registers padded              +51.0 ps   -58.6 ps    5
+compact-4   50% strip under the template row      +30.4 ps   stopped     n/a
+compact-5   placement density 0.52                +58.7 ps   -3.0 ps     4
+compact-6   macro halos of 8 rows                 +61.8 ps   -10.7 ps    1
+compact-7   holdback 0.15 on compact-6            n/a        n/a         1
+compact-8   routability target 0.9                +57.3 ps   -79.4 ps    0
+compact-9   BUFx8 scan-enable tree                +85.6 ps   +8.1 ps     0
+==========  ====================================  =========  ==========  ========
+
+The overflow that runs compact-2 to compact-7 left sat in the band's north
+part under ``template_bank2``. Each template read-data bit of banks 2 to 4
+goes both to its stage-3 register under its own bank and to a bank-select
+cell near x = 45 to 67 um, so 256 bits of banks 3 and 4 cross the band's
+north part westwards, where the band is 20 um shorter than in release
+1.3. The placer's routability target of 0.9, which swells cells wherever
+the global routes would fill more than 90% of what the detailed router
+can, cleared it. The taller halos keep the cells' pins out of the strip
+where the template row's pins and read data turn into the band.
+
+In run compact-8 the scan-enable tree, which the scan stitching builds of
+BUFx4 cells and marks dont-touch, slewed 282 ps at its root, so the
+flow's functional view, which leaves ``scan_en`` free for hold repair,
+missed setup into two clock gates' SE pins by 44 ps, and timing repair
+stopped there. Sign-off holds ``scan_en`` at 0 in that mode, but the
+stopped repair left other edges short of the 70 ps of section 16.4. The
+tree is built of BUFx8 cells in release 1.5.
+
+Run compact-9 routed with no DRC marker in the router and ended with
++61.3 ps of setup at SS and +11.4 ps of hold at FF in the flow, and +62.3
+and +11.3 ps in sign-off's timing (a partial run of slack, electrical,
+clocks, power and IR). The own reach check leaves 13.9 ps at the worst
+endpoint, a holding-queue clock gate's enable, after a change through a
+NAND2 7.97 um away. The clock tree has an insertion delay of 306.2 ps and
+a skew of 37.9 ps at SS, and 193.0 and 31.6 ps at FF. The utilization is
+58.5% with the SRAMs counted.

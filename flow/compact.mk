@@ -89,3 +89,17 @@ signoff-compact: compact-gds
 	@command=$$(sed -n 1p $(COMPACT_PNR)/signoff.status); checks=$$(sed -n 2p $(COMPACT_PNR)/signoff.status); \
 	echo "signoff-compact: command exit $$command, own checks exit $$checks"; \
 	test "$$command" = 0 && test "$$checks" = 0
+
+# ----------------------------------------------------------------------------
+# Picture beside release 1.4's outline
+# ----------------------------------------------------------------------------
+
+COMPACT_IMAGE := $(COMPACT_PNR)/catamaran_enc_compact.png
+.PHONY: compact-image-outline
+
+$(COMPACT_IMAGE): $(COMPACT_FINAL_DEF) $(METAL_PNR)/final.def flow/image_compact.py
+	$(KLAYOUT_PYTHON) flow/image_compact.py --def $(COMPACT_FINAL_DEF) --outline $(METAL_PNR)/final.def \
+	    --lefs $(README_IMAGE_LEFS) --out $@ > $(basename $@).log 2>&1 || { tail -n 30 $(basename $@).log; exit 1; }
+
+compact-image-outline: compact-final metal-final
+	@$(MAKE) --no-print-directory $(COMPACT_IMAGE)

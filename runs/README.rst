@@ -16,34 +16,44 @@ table, with a record of its own beside this file. Timing is at the SS corner
 tree the clock is ideal, and hold is not yet judged. Area is the standard-cell
 area without the SRAMs.
 
-===========  ===================  ========  ========  ========  ========  =====  ==========
-Run          Stage reached        WNS (ps)  TNS (ps)  Hold      Overflow  DRC    Area (um2)
-===========  ===================  ========  ========  ========  ========  =====  ==========
-syn-1        synthesis            -77       -4,487    n/a       n/a       n/a    3,211
-place-1      detailed placement   +90       0         n/a       n/a       n/a    3,510
-place-2      detailed placement   +134      0         n/a       n/a       n/a    3,515
-route-1      GDS (first layout)   +117      0         +13       0         0      4,464
-signoff-1    whole sign-off       +119      0         +1        0         0      4,464
-route-2      GDS                  +76       0         +20       0         0      4,414
-signoff-2    whole sign-off       +78       0         +19       0         0      4,679
-signoff-3    SIGNOFF PASS         +78       0         +19       0         0      4,679
-route-3      GDS                  +114      0         +9        0         0      4,345
-signoff-4    SIGNOFF PASS         +115      0         +8        0         0      4,345
-release-1.0  SIGNOFF PASS         +115      0         +8        0         0      4,345
-eco-1        GDS (ECO, route-3)   +7        0         +8        0         0      4,486
-release-1.1  SIGNOFF PASS         +51       0         +8        0         0      4,486
-grade-1      GDS (1.2, 800 ps)    +26       0         +1        0         0      4,716
-grade-2      GDS (1.2)            +26       0         +9        0         0      4,750
-grade-3      GDS (1.2)            +51       0         +10       0         0      4,784
-release-1.2  SIGNOFF PASS         +52       0         +10       0         0      4,545
-spare-1      GDS (1.3, margin 0)  +35       0         +11       0         0      4,878
-spare-2      GDS (1.3, 50 ps)     +53       0         +11       0         0      n/a
-spare-3      GDS (1.3, channels)  +62       0         +9        0         0      5,061
-spare-4      whole sign-off       +70       0         +11       0         0      4,749
-spare-5      GDS (1.3, trial)     +77       0         +10       0         0      4,927
-release-1.3  SIGNOFF PASS         +74       0         +10       0         0      4,688
-release-1.4  SIGNOFF OPEN         +61       0         +10       0         0      4,688
-===========  ===================  ========  ========  ========  ========  =====  ==========
+============  ===================  ========  ========  ========  ========  =====  ==========
+Run           Stage reached        WNS (ps)  TNS (ps)  Hold      Overflow  DRC    Area (um2)
+============  ===================  ========  ========  ========  ========  =====  ==========
+syn-1         synthesis            -77       -4,487    n/a       n/a       n/a    3,211
+place-1       detailed placement   +90       0         n/a       n/a       n/a    3,510
+place-2       detailed placement   +134      0         n/a       n/a       n/a    3,515
+route-1       GDS (first layout)   +117      0         +13       0         0      4,464
+signoff-1     whole sign-off       +119      0         +1        0         0      4,464
+route-2       GDS                  +76       0         +20       0         0      4,414
+signoff-2     whole sign-off       +78       0         +19       0         0      4,679
+signoff-3     SIGNOFF PASS         +78       0         +19       0         0      4,679
+route-3       GDS                  +114      0         +9        0         0      4,345
+signoff-4     SIGNOFF PASS         +115      0         +8        0         0      4,345
+release-1.0   SIGNOFF PASS         +115      0         +8        0         0      4,345
+eco-1         GDS (ECO, route-3)   +7        0         +8        0         0      4,486
+release-1.1   SIGNOFF PASS         +51       0         +8        0         0      4,486
+grade-1       GDS (1.2, 800 ps)    +26       0         +1        0         0      4,716
+grade-2       GDS (1.2)            +26       0         +9        0         0      4,750
+grade-3       GDS (1.2)            +51       0         +10       0         0      4,784
+release-1.2   SIGNOFF PASS         +52       0         +10       0         0      4,545
+spare-1       GDS (1.3, margin 0)  +35       0         +11       0         0      4,878
+spare-2       GDS (1.3, 50 ps)     +53       0         +11       0         0      n/a
+spare-3       GDS (1.3, channels)  +62       0         +9        0         0      5,061
+spare-4       whole sign-off       +70       0         +11       0         0      4,749
+spare-5       GDS (1.3, trial)     +77       0         +10       0         0      4,927
+release-1.3   SIGNOFF PASS         +74       0         +10       0         0      4,688
+release-1.4   SIGNOFF OPEN         +61       0         +10       0         0      4,688
+release-1.4b  SIGNOFF PASS         +61       0         +10       0         0      4,688
+compact-1     global route (1.5)   -81       -412      n/a       7         n/a    n/a
+compact-2     global route (1.5)   +11       0         n/a       1         n/a    n/a
+compact-3     global route (1.5)   -59       -209      n/a       5         n/a    n/a
+compact-4     detailed placement   +30       0         n/a       n/a       n/a    n/a
+compact-5     global route (1.5)   -3        -7        n/a       4         n/a    n/a
+compact-6     global route (1.5)   -11       -12       n/a       1         n/a    n/a
+compact-7     global route (1.5)   -11       -12       n/a       1         n/a    n/a
+compact-8     global route (1.5)   -44       -87       +13       0         n/a    n/a
+compact-9     GDS (1.5)            +61       0         +11       0         0      4,948
+============  ===================  ========  ========  ========  ========  =====  ==========
 
 The synthesis figures of syn-1 are the timer's report with ideal clocks and
 fan-out wires, before any buffering. From route-1 on, hold is the worst
@@ -70,4 +80,12 @@ with sign-off's figures of release 1.3, whose final DEF is byte for byte
 that of spare-5. Release-1.4 is the release run of all five releases, with
 sign-off's figures of release 1.4, the metal-only change on release 1.3's
 final database; it ends SIGNOFF OPEN on one item that stands as a tool
-row.
+row. Release-1.4b is the release run of all five releases again, after
+the frozen M1 item's exception was corrected, with sign-off's figures of
+release 1.4. The compact runs are release 1.5 in the compact outline. A
+run that stopped at global routing gives the slack after the clock tree,
+before the repair at global routing; compact-4 stopped at detailed
+placement and gives the slack of the repair at placement, and compact-7
+routed compact-6's database again. Compact-8 gives the slack after the
+repair at global routing, and compact-9 the flow's figures of its final
+stage.

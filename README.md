@@ -14,9 +14,11 @@ source port, appends the NSH (MD type 2), and hands the end-justified header to
 the egress deparser on a 1,024-bit bus. Table writes and read-backs travel in
 the same stream. It is one flat level, `catamaran_enc`, on ASAP7 with M8 and M9
 removed from the stack, at 1.0 GHz, and at 1.25 GHz in releases 1.2 to
-1.4. Release 1.3 holds spare cells for a later metal-only change, and
+1.5. Release 1.3 holds spare cells for a later metal-only change, and
 release 1.4 is that change: it forwards an ENCAP with an incoming NSH TTL of
 0 with TTL 63, with three spare cells connected in the metal and via layers.
+Release 1.5 is release 1.4's function laid out anew in an outline 15.4%
+smaller, a die of 30,929 um2.
 
 ![Routed layout of run route-3 at small size: the five template banks along the north edge and the four next-hop banks along the south edge, named; the units in colour in the band between them, with the holding queue along the east edge; the resolver pins on the west edge and the deparser pins on the east edge; the supply grid left out](runs/images/catamaran_enc_readme.png)
 
@@ -27,7 +29,10 @@ is `runs/images/catamaran_enc_1250mhz.png`. The cells of release 1.3, with
 its spare clusters marked in red, are drawn in
 `runs/images/catamaran_enc_spare.png` (run spare-5), and the nets and
 spare cells of release 1.4's change close up in
-`runs/images/catamaran_enc_metal.png` (run release-1.4).
+`runs/images/catamaran_enc_metal.png` (run release-1.4). Release 1.5's
+placed cells and SRAMs, to the right of release 1.4's die outline at the
+same scale, are drawn in `runs/images/catamaran_enc_compact.png` (run
+compact-9, `make compact-image-outline`).
 
 ## Releases
 
@@ -37,16 +42,18 @@ spare cells of release 1.4's change close up in
 | 1.1 | 1.0 with the outer IPv6 flow label, as a functional ECO on its routed layout | signed off | fca9498 (`v1.1`), release-1.1 |
 | 1.2 | 1.1 at 1.25 GHz, from synthesis, in the same outline and pins | signed off | bae2ab0 (`v1.2`), release-1.2 |
 | 1.3 | 1.2 laid out again with 97 clusters of spare cells, for a later metal-only change | signed off | 5f41fcf (`v1.3`), release-1.3 |
-| 1.4 | 1.3 with an incoming TTL of 0 forwarded as 63, in the metal and via layers alone | SIGNOFF OPEN in run release-1.4 on a fault of its configuration (the frozen M1 item, corrected since; below) | 7919dc5 (`v1.4`), release-1.4 |
+| 1.4 | 1.3 with an incoming TTL of 0 forwarded as 63, in the metal and via layers alone | signed off at bb9c391 (run release-1.4b); run release-1.4 at 7919dc5 (`v1.4`) ended SIGNOFF OPEN on a fault of its configuration, corrected since (below) | bb9c391, release-1.4b |
+| 1.5 | 1.4's function from synthesis in a compact outline, die 30,929.1 um2 | see the release record | release-1.5 |
 
-All five build and sign off from one checkout: `make signoff` rebuilds
+All six build and sign off from one checkout: `make signoff` rebuilds
 release 1.0 (final DEF SHA-256 c60bcf31...), the 1.1 ECO on it (final DEF
 9737dab7...), the 1.2 grade (final DEF 8aa8bbc1...), release 1.3 (final
-DEF eed9fbb3...) and the change of release 1.4 on it, and runs the
-sign-off command whole on `signoff/catamaran_enc.toml`,
-`signoff/catamaran_enc_eco.toml`, `signoff/catamaran_enc_1250mhz.toml`,
-`signoff/catamaran_enc_spare.toml` and `signoff/catamaran_enc_metal.toml`,
-each with its own locked limits, and the project's own checks on all five
+DEF eed9fbb3...), the change of release 1.4 on it (final DEF 242aa8e3...)
+and release 1.5 from its own synthesis, and runs the sign-off command
+whole on `signoff/catamaran_enc.toml`, `signoff/catamaran_enc_eco.toml`,
+`signoff/catamaran_enc_1250mhz.toml`, `signoff/catamaran_enc_spare.toml`,
+`signoff/catamaran_enc_metal.toml` and `signoff/catamaran_enc_compact.toml`,
+each with its own locked limits, and the project's own checks on all six
 layouts.
 
 Release 1.4 adds V1 vias on the pins of the cells that its change uses.
@@ -65,24 +72,27 @@ one of the nine changed nets.
 
 Each target of the specification is given against the measured figure of
 each release, from sign-off's whole run of it unless the row names the
-layout tool (release-1.0 to release-1.4 in `runs/`). Releases 1.2 to 1.4
-have their own clock, port budgets and SRAM power in their locked limits.
+layout tool (release-1.0 to release-1.4 in `runs/`; release 1.5 from the
+partial sign-off run and own checks of run compact-9 until its release
+record). Releases 1.2 to 1.5 have their own clock, port budgets and SRAM
+power in their locked limits.
 
-| Target | 1.0 | 1.1 | 1.2 | 1.3 | 1.4 |
-|---|---|---|---|---|---|
-| Core clock at SS (0.63 V, 100 C), setup slack >= 0 | 1.0 GHz: +115.0 ps | 1.0 GHz: +50.9 ps | 1.25 GHz: +51.6 ps | 1.25 GHz: +74.5 ps | 1.25 GHz: +60.6 ps |
-| Hold at FF >= 0 (1.2 to 1.4: >= 5 ps, goal) | +8.0 ps | +8.0 ps | +9.9 ps | +10.2 ps | +10.2 ps |
-| Port budgets outside, desc / hdr | 400 / 500 ps | 400 / 500 ps | 320 / 400 ps | 320 / 400 ps | 320 / 400 ps |
-| Clock insertion delay <= 350 ps, skew <= 80 ps (flow, SS) | 300.7 / 33.1 ps | 318.2 / 49.1 ps | 297.7 / 28.2 ps | 321.6 / 37.0 ps | 321.6 / 37.0 ps |
-| Throughput, 1 header per cycle | 1.000 | 1.000 | 1.000 | 1.000 | 1.000 |
-| Latency <= 10 cycles | 7 | 7 | 7 | 7 | 7 |
-| SLVT share <= 35% of cells (own check) | 0.27% | 0.28% | 1.34% | 2.69% | 2.69% |
-| Die area <= 36,600 um2, aspect 1:1.5 | 36,548.9 um2 | same outline | same outline | same outline | same outline |
-| Cells <= 47,000 (synthesized / placed) | 23,392 / 27,989 | 24,501 / 29,237 | 24,411 / 29,951 | 24,411 / 31,329 (1,261 spare) | 1.3's cells, 3 spares used |
-| Grid tracks on M6 / M7 <= 25% (own check) | 21.4% / 22.8% | same grid | same grid | same grid | same grid |
-| Signals M2 to M7, nothing on V7 and above | yes | yes | yes | yes | yes |
-| Static IR drop <= 3% per rail | 1.28% | 1.45% | 1.64% | 2.17% | 2.17% |
-| Power on the workload (estimate) | 78.95 mW | 79.99 mW | 99.33 mW | 99.95 mW | 99.95 mW |
+| Target | 1.0 | 1.1 | 1.2 | 1.3 | 1.4 | 1.5 |
+|---|---|---|---|---|---|---|
+| Core clock at SS (0.63 V, 100 C), setup slack >= 0 | 1.0 GHz: +115.0 ps | 1.0 GHz: +50.9 ps | 1.25 GHz: +51.6 ps | 1.25 GHz: +74.5 ps | 1.25 GHz: +60.6 ps | 1.25 GHz: +62.3 ps |
+| Hold at FF >= 0 (1.2 to 1.5: >= 5 ps, goal) | +8.0 ps | +8.0 ps | +9.9 ps | +10.2 ps | +10.2 ps | +11.3 ps |
+| Port budgets outside, desc / hdr | 400 / 500 ps | 400 / 500 ps | 320 / 400 ps | 320 / 400 ps | 320 / 400 ps | 320 / 400 ps |
+| Clock insertion delay <= 350 ps, skew <= 80 ps (flow, SS) | 300.7 / 33.1 ps | 318.2 / 49.1 ps | 297.7 / 28.2 ps | 321.6 / 37.0 ps | 321.6 / 37.0 ps | 306.2 / 38.0 ps |
+| Throughput, 1 header per cycle | 1.000 | 1.000 | 1.000 | 1.000 | 1.000 | 1.000 |
+| Latency <= 10 cycles | 7 | 7 | 7 | 7 | 7 | 7 |
+| SLVT share <= 35% of cells (own check) | 0.27% | 0.28% | 1.34% | 2.69% | 2.69% | 4.47% |
+| Die area <= 36,600 um2 (1.5: <= 31,000 um2), aspect 1:1.5 | 36,548.9 um2 | same outline | same outline | same outline | same outline | 30,929.1 um2, 1:1.493 |
+| Starting utilization 46% (cells and SRAMs over the core) | 45.9% | same outline | same outline | same outline | same outline | 54.8%, not met (below) |
+| Cells <= 47,000 (synthesized / placed) | 23,392 / 27,989 | 24,501 / 29,237 | 24,411 / 29,951 | 24,411 / 31,329 (1,261 spare) | 1.3's cells, 3 spares used | 24,381 synthesized, 1,196 spare |
+| Grid tracks on M6 / M7 <= 25% (own check) | 21.4% / 22.8% | same grid | same grid | same grid | same grid | 21.6% / 22.7% |
+| Signals M2 to M7, nothing on V7 and above | yes | yes | yes | yes | yes | yes (own check) |
+| Static IR drop <= 3% per rail | 1.28% | 1.45% | 1.64% | 2.17% | 2.17% | 2.17% |
+| Power on the workload (estimate) | 78.95 mW | 79.99 mW | 99.33 mW | 99.95 mW | 99.95 mW | 99.75 mW |
 
 The insertion and skew of release 1.2 are those of its release record
 (run release-1.2); an earlier layout run of the same layout read 297.5 ps.
@@ -94,6 +104,11 @@ specification, section 12). Figures through the SRAMs, the power and the IR
 drop rest on the SRAM's typical-only view and are estimates.
 
 ## Open
+
+- Release 1.5 does not meet the requirements' starting utilization of 46%:
+  its die goal of 31,000 um2 excludes it, since the same cells and SRAMs
+  at 46% need a die of about 36,700 um2. It starts at 54.8% and ends at
+  58.5% (specification, section 18.1; design review, case R1).
 
 - The DRC deck runs on 77 of the die's 384 windows in each run, drawn by the
   sign-off command. Further draws reached 134 windows on release 1.1,
@@ -122,9 +137,10 @@ drop rest on the SRAM's typical-only view and are estimates.
 |---|---|
 | 1.0 | testbench in both simulators; sign-off's lock, design, bench, mutant and coverage checks; synthesis, floorplan, global placement and scan chains; equivalence of the placed netlist; sign-off's early run; floorplan, scan and reset checks and their bad inputs |
 | 1.1 | patched testbench in both simulators; sign-off's lock, design, bench, mutant and coverage checks |
-| 1.2 | synthesis, floorplan, global placement and scan chains; equivalence of the placed netlist; sign-off's early run |
+| 1.2 | synthesis only, which releases 1.3 to 1.5 share; its placement, equivalence and early run were dropped from CI because `make signoff` lays it out and signs it off whole |
 | 1.3 | the layout to the GDS from the grade's synthesis, in the background beside the steps of releases 1.0 to 1.2; equivalence of the placed netlist; sign-off's early run; the floorplan check with the spare cells on the legalized placement, and its bad inputs |
 | 1.4 | patched testbench in both simulators (the TTL cases in the limits run); the netlist edit on release 1.3's routed netlist and its equivalence with the RTL; the metal-only stages from release 1.3's final database; the floorplan check of the used spare cells and its bad input; the GDS comparison with release 1.3 and its bad inputs |
+| 1.5 | synthesis, floorplan, global and detailed placement, in the background beside the steps of releases 1.0 to 1.4; sign-off's early run; the floorplan check with the compact targets on the legalized placement, and its bad inputs; the pin files against the integration notes, and its bad input |
 
 The whole sign-off runs are left to `make signoff`.
 
@@ -137,8 +153,8 @@ simulator:
 
 Other targets: `make syn` (synthesis), `make place` (floorplan, global
 placement and scan chains), `make gds` (clock tree, routing, ECO, fill and
-GDS), `make views` (hand-off views of the newest release, 1.4;
-`make views-1.0` to `make views-1.4` give each release's), `make check-view-sdc` (hand-off SDCs
+GDS), `make views` (hand-off views of the newest release, 1.5;
+`make views-1.0` to `make views-1.5` give each release's), `make check-view-sdc` (hand-off SDCs
 against the committed constraints), `make hold-census` (hold cells and
 slack by endpoint class), `make port-slack` (worst slack of each port group
 and the clock arrival at each corner), `make image` (pictures),
@@ -158,7 +174,10 @@ Release 1.3 does the same with a `spare-` prefix on the grade's synthesis
 and `make metal-netlist-equivalence` (the edit on the routed netlist and its
 proof), `make metal-gds` (the metal-only stages), `make metal-paths`,
 `make check-metal-gds`, `make metal-checks`, `make metal-drc-draws` and
-`make signoff-metal`.
+`make signoff-metal`. Release 1.5 runs the targets of release 1.0 with a
+`compact-` prefix (`make compact-syn`, `make compact-gds`,
+`make compact-floorplan-paths`, `make compact-checks`), and has
+`make check-pin-order` and `make signoff-compact`.
 
 ## Tools
 
@@ -167,7 +186,8 @@ configurations are `signoff/catamaran_enc.toml` for release 1.0,
 `signoff/catamaran_enc_eco.toml` for release 1.1 and
 `signoff/catamaran_enc_1250mhz.toml` for release 1.2,
 `signoff/catamaran_enc_spare.toml` for release 1.3 and
-`signoff/catamaran_enc_metal.toml` for release 1.4, each including its
+`signoff/catamaran_enc_metal.toml` for release 1.4 and
+`signoff/catamaran_enc_compact.toml` for release 1.5, each including its
 locked limits),
 Verilator,
 OpenROAD and KLayout, and four design tools for synthesis, place and route,

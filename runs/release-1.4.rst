@@ -337,11 +337,65 @@ figures of release 1.4 equal to the layout (17 of 17 items). The figures
 line is wrapped here. Release 1.4 therefore does not pass its release
 bars while the M1 item stands.
 
-10. Not checked
+10. Run release-1.4b, the frozen M1 item with its exception
+===========================================================
+
+The frozen item ``layer/M1`` of run release-1.4 failed because the
+configuration froze M1 with no exception, against the plan, which lets V1
+change (design review, case L11). Commit bb9c391 names the seven nets that
+the item reported under the check's exception, in
+``signoff/catamaran_enc_metal.toml``::
+
+    layers = ["M1"]
+    except = ["_00440_", "_07829_", "_08042_", "spare_c010_low_net", "ttl_bit0_n", "ttl_expired",
+              "ttl_expired_n"]
+
+and adds two planted faults, a new V1 via and a new M1 wire on
+``_07647_``, a rerouted net outside the seven. The tool row was removed.
+
+Commit bb9c391 was cloned into an empty folder with an empty build folder
+and an empty home folder, and ``make signoff SIGNOFF_ARGS="-j 4"
+SIGNOFF_METAL_ARGS="--record"`` ran there from 18:57 to its end without a
+stop, in 86 min 58 s, exit 0. The final DEFs of releases 1.0 to 1.4 and
+the GDS files of releases 1.3 and 1.4 were byte for byte those of the table
+in section 1, and the record left ``runs/signoff.csv`` unchanged. Its
+verdict lines::
+
+    base: SIGNOFF PASS catamaran_enc: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+    eco: SIGNOFF PASS catamaran_enc_eco: 31 passed; not applicable: antenna, rebuilt, levels
+    grade: SIGNOFF PASS catamaran_enc_1250mhz: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+    spare: SIGNOFF PASS catamaran_enc_spare: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+    metal: SIGNOFF PASS catamaran_enc_metal: 30 passed; not applicable: antenna, rebuilt, levels, record
+    signoff: base-checks exit 0 ... metal-checks exit 0
+
+Then ``signoff run signoff/catamaran_enc_metal.toml --release -j 4`` ran
+on the same build in 47 min 29 s. The command refuses ``--record``
+together with ``--release`` ("CI and releases compare figures with the
+record; write it in a run of your own"), so the record was written by the
+run above. Its frozen and fault lines, from its report::
+
+    PASS  frozen       9 of 9 items passed, 164 s
+            pass layer/M1: 0 changes
+            pass listed: 0 frozen.except names that match no change
+            note: layer/M1: frozen.except allows 7 changes
+    PASS  faults       6 of 6 items passed, 1307 s
+            pass fault_L11_via_outside_exception: caught by frozen:layer/M1: 1 changes:
+                 _07647_ (VIA12 new at 19.989 127.755)
+            pass fault_L11_m1_wire_outside_exception: caught by frozen:layer/M1: 1 changes:
+                 _07647_ (wire new at 19.953 127.755)
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS catamaran_enc_metal: 31 passed; not applicable: antenna, rebuilt, levels
+
+The fault lines are wrapped here. The item ``listed`` shows that each of
+the seven excepted names matched a change. Release 1.4 passes its release
+bars at commit bb9c391, with the layout of commit 7919dc5.
+
+11. Not checked
 ===============
 
-- The M1 item of sign-off's frozen check stays open as a tool row; the own
-  GDS comparison stands in.
+- Sign-off's M1 item excepts the seven nets as whole nets, so an M1 wire
+  added on one of them would pass it; the own GDS comparison, which holds
+  M1 equal whatever the net, covers that case.
 - LVS traces metal and vias only, equivalence is proved with scan_en at 0,
   flat timing with a chip was not run, and the SRAM views are typical
   only, as in every release.

@@ -104,7 +104,7 @@ PLACE_START := $(if $(filter 1,$(PNR_SPARES)),2_spares,2_scan_swap)
 export PNR_PLACE_START := $(PLACE_START)
 
 $(PNR_BUILD)/2_spares.sum: $(PNR_BUILD)/2_scan_swap.sum FORCE
-	$(call write_stamp,flow/spares.tcl $(PNR_COMMON),Floorplan|Clock tree|Spare cells,$<)
+	$(call write_stamp,flow/spares.tcl $(PNR_COMMON),Floorplan|Placement|Clock tree|Spare cells,$<)
 
 $(PNR_BUILD)/2_spares.odb: $(PNR_BUILD)/2_spares.sum $(PNR_BUILD)/2_scan_swap.odb
 	$(call RUN_PNR,flow/spares.tcl,2_spares)

@@ -48,16 +48,6 @@ set bump_centred           1
 set bump_core_margin       2.4
 
 # ----------------------------------------------------------------------------
-# Spare cells
-# ----------------------------------------------------------------------------
-
-# The timing-driven placement put next-hop bank-select registers in the
-# south-east corner, 34.8 um from the nearest cluster, where the trial
-# placement had put none (run compact-9). The free row spans are sampled
-# every 6.5 um too, so that a cluster lies within reach of any row site.
-set spare_row_samples      6.5
-
-# ----------------------------------------------------------------------------
 # Placement
 # ----------------------------------------------------------------------------
 

@@ -100,14 +100,7 @@ set reach  [dbu $spare_reach]
 # where the registers, the SRAM inputs and the port cells lie, and is then
 # undone, so that the real placement starts from the state that it would
 # have had.
-# A release that swells cells for routability in the real placement does so
-# in the trial too, so that the registers land where they will lie.
-if {[info exists place_routability_target]} {
-    global_placement -routability_driven -density $place_density \
-        -routability_target_rc_metric $place_routability_target
-} else {
-    global_placement -density $place_density
-}
+global_placement -density $place_density
 
 set samples {}
 foreach inst [[block] getInsts] {
@@ -135,25 +128,6 @@ foreach bterm [[block] getBTerms] {
     if {[[$bterm getNet] getSigType] eq "SIGNAL"} {
         set box [$bterm getBBox]
         lappend samples [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
-    }
-}
-
-# A release that sets spare_row_samples also samples its free row spans,
-# every that many um along every fourth row, where the real placement can
-# put registers that the trial left elsewhere.
-if {[info exists spare_row_samples]} {
-    set step [dbu $spare_row_samples]
-    foreach entry $rows {
-        if {[expr {[dict get $entry y] / [dict get $entry height]}] % 4 != 0} {
-            continue
-        }
-        set y [expr {[dict get $entry y] + [dict get $entry height] / 2}]
-        foreach span [dict get $entry open] {
-            lassign $span x1 x2
-            for {set x [expr {$x1 + $step / 2}]} {$x < $x2} {incr x $step} {
-                lappend samples [list $x $y]
-            }
-        }
     }
 }
 

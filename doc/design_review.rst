@@ -450,8 +450,9 @@ R1    The requirements' starting utilization of 46%     serious     Section 18.1
       would need a die of about 36,740 um2.                         the README lists the 46% as not met by      ``compact_die_grown``; README, open items
                                                                     release 1.5.
 R2    The flow repairs to 70 ps only up to global       serious     None to the plan: release 1.3 had +7.8 ps   own ``compact-check-spare-reach`` on the
-      routing, and run compact-2 had +11.1 ps after                 after the tree and +77.0 ps at the end.     final layout, sign-off ``slack``
-      the tree, where no spare change would fit.                    The reach check judges the final layout.
+      routing, and run compact-2 had +11.1 ps after                 after the tree and +77.0 ps at the end.     final layout (passes, 13.9 ps left), sign-off
+      the tree, where no spare change would fit.                    The reach check judges the final layout.    ``slack``; the geometric reach of the
+                                                                                                                floorplan check is missed (section 18.7)
 R3    Hold repair puts delay cells after the address    serious     The path is reported on the routed layout,  own ``compact-floorplan-paths`` on the final
       multiplexer of the same-cycle path, which took                not at placement (section 18.3), and        database; sign-off ``slack`` at SS and FF
       170 ps at SS in run grade-2, more than the                    sign-off times it at every corner.

@@ -1932,6 +1932,7 @@ compact-6   macro halos of 8 rows                 +61.8 ps   -10.7 ps    1
 compact-7   holdback 0.15 on compact-6            n/a        n/a         1
 compact-8   routability target 0.9                +57.3 ps   -79.4 ps    0
 compact-9   BUFx8 scan-enable tree                +85.6 ps   +8.1 ps     0
+compact-10  free row spans sampled for spares     +89.6 ps   n/a         1
 ==========  ====================================  =========  ==========  ========
 
 The overflow that runs compact-2 to compact-7 left sat in the band's north
@@ -1960,3 +1961,14 @@ endpoint, a holding-queue clock gate's enable, after a change through a
 NAND2 7.97 um away. The clock tree has an insertion delay of 306.2 ps and
 a skew of 37.9 ps at SS, and 193.0 and 31.6 ps at FF. The utilization is
 58.5% with the SRAMs counted.
+
+The own floorplan check fails the geometric reach of section 16.4 on that
+layout: the timing-driven placement put next-hop bank-select registers in
+the bottom of the south-east corner, 34.8 um from the nearest cluster,
+and aligner and fixup registers 17.3 and 16.7 um away, where the spare
+stage's trial placement had put none. Run compact-10 sampled every free
+row span as well, which gave 119 clusters and every register within
+13.1 um, but its 27 further clusters left global routing one M2 track over
+under ``template_bank2``. The layout of run compact-9 is kept, and the
+miss stands in ``signoff/pending`` until a spare stage that keeps the
+added clusters out of the band's north part is laid out.

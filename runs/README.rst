@@ -53,6 +53,7 @@ compact-6     global route (1.5)   -11       -12       n/a       1         n/a  
 compact-7     global route (1.5)   -11       -12       n/a       1         n/a    n/a
 compact-8     global route (1.5)   -44       -87       +13       0         n/a    n/a
 compact-9     GDS (1.5)            +61       0         +11       0         0      4,948
+compact-10    global route (1.5)   n/a       n/a       n/a       1         n/a    n/a
 ============  ===================  ========  ========  ========  ========  =====  ==========
 
 The synthesis figures of syn-1 are the timer's report with ideal clocks and
@@ -88,4 +89,5 @@ before the repair at global routing; compact-4 stopped at detailed
 placement and gives the slack of the repair at placement, and compact-7
 routed compact-6's database again. Compact-8 gives the slack after the
 repair at global routing, and compact-9 the flow's figures of its final
-stage.
+stage. Compact-10 stopped at global routing in a clean build whose log
+kept no slack.

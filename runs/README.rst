@@ -54,6 +54,7 @@ compact-7     global route (1.5)   -11       -12       n/a       1         n/a  
 compact-8     global route (1.5)   -44       -87       +13       0         n/a    n/a
 compact-9     GDS (1.5)            +61       0         +11       0         0      4,948
 compact-10    global route (1.5)   n/a       n/a       n/a       1         n/a    n/a
+release-1.5   command PASS (1.5)   +62       0         +11       0         0      4,719
 ============  ===================  ========  ========  ========  ========  =====  ==========
 
 The synthesis figures of syn-1 are the timer's report with ideal clocks and
@@ -90,4 +91,6 @@ placement and gives the slack of the repair at placement, and compact-7
 routed compact-6's database again. Compact-8 gives the slack after the
 repair at global routing, and compact-9 the flow's figures of its final
 stage. Compact-10 stopped at global routing in a clean build whose log
-kept no slack.
+kept no slack. Release-1.5 is the run of all six releases from
+one clone, with sign-off's figures of release 1.5; the command passes it,
+and its own floorplan check misses the spare reach.

@@ -43,9 +43,9 @@ compact-9, `make compact-image-outline`).
 | 1.2 | 1.1 at 1.25 GHz, from synthesis, in the same outline and pins | signed off | bae2ab0 (`v1.2`), release-1.2 |
 | 1.3 | 1.2 laid out again with 97 clusters of spare cells, for a later metal-only change | signed off | 5f41fcf (`v1.3`), release-1.3 |
 | 1.4 | 1.3 with an incoming TTL of 0 forwarded as 63, in the metal and via layers alone | signed off at bb9c391 (run release-1.4b); run release-1.4 at 7919dc5 (`v1.4`) ended SIGNOFF OPEN on a fault of its configuration, corrected since (below) | bb9c391, release-1.4b |
-| 1.5 | 1.4's function from synthesis in a compact outline, die 30,929.1 um2 | see the release record | release-1.5 |
+| 1.5 | 1.4's function from synthesis in a compact outline, die 30,929.1 um2 | not signed off: SIGNOFF PASS from the command (29 passed), but the own floorplan check misses the spare reach (Open) | b7e9751, release-1.5 |
 
-All six build and sign off from one checkout: `make signoff` rebuilds
+All six build from one checkout, and five sign off: `make signoff` rebuilds
 release 1.0 (final DEF SHA-256 c60bcf31...), the 1.1 ECO on it (final DEF
 9737dab7...), the 1.2 grade (final DEF 8aa8bbc1...), release 1.3 (final
 DEF eed9fbb3...), the change of release 1.4 on it (final DEF 242aa8e3...)
@@ -72,9 +72,7 @@ one of the nine changed nets.
 
 Each target of the specification is given against the measured figure of
 each release, from sign-off's whole run of it unless the row names the
-layout tool (release-1.0 to release-1.4 in `runs/`; release 1.5 from the
-partial sign-off run and own checks of run compact-9 until its release
-record). Releases 1.2 to 1.5 have their own clock, port budgets and SRAM
+layout tool (release-1.0 to release-1.5 in `runs/`). Releases 1.2 to 1.5 have their own clock, port budgets and SRAM
 power in their locked limits.
 
 | Target | 1.0 | 1.1 | 1.2 | 1.3 | 1.4 | 1.5 |

@@ -103,25 +103,3 @@ $(COMPACT_IMAGE): $(COMPACT_FINAL_DEF) $(METAL_PNR)/final.def flow/image_compact
 
 compact-image-outline: compact-final metal-final
 	@$(MAKE) --no-print-directory $(COMPACT_IMAGE)
-
-# ----------------------------------------------------------------------------
-# Floorplan check in CI, with the listed miss
-# ----------------------------------------------------------------------------
-
-# The spare reach of 15 um is missed at three units (signoff/pending, row
-# compact-check-floorplan). CI runs the whole floorplan check and fails on
-# any other miss, or on a run that failed without a miss to show.
-COMPACT_LISTED_MISSES := spares: (registers of u_(nexthop|aligner|fixup) within|worst register u_nexthop)
-.PHONY: compact-check-floorplan-listed
-
-compact-check-floorplan-listed: $(METAL_DESIGN)
-	@mkdir -p $(COMPACT_DIR)/checks
-	@$(COMPACT_MAKE) check-floorplan > $(COMPACT_DIR)/checks/floorplan.log 2>&1; status=$$?; \
-	grep '^FAIL' $(COMPACT_DIR)/checks/floorplan.log > $(COMPACT_DIR)/checks/floorplan.fails; \
-	unlisted=$$(grep -v -E '$(COMPACT_LISTED_MISSES)' $(COMPACT_DIR)/checks/floorplan.fails); \
-	if [ -n "$$unlisted" ]; then echo "$$unlisted"; exit 1; fi; \
-	if [ $$status -ne 0 ] && [ ! -s $(COMPACT_DIR)/checks/floorplan.fails ]; then \
-	    tail -n 20 $(COMPACT_DIR)/checks/floorplan.log; exit 1; \
-	fi; \
-	sed 's/^FAIL: /listed miss (signoff\/pending): /' $(COMPACT_DIR)/checks/floorplan.fails; \
-	echo "$$(grep -c '^pass' $(COMPACT_DIR)/checks/floorplan.log) items passed, no miss beside the listed ones"

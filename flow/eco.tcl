@@ -19,11 +19,31 @@ set_placement_padding -global -left $placement_padding -right $placement_padding
 # Violations on extracted parasitics
 # ----------------------------------------------------------------------------
 
+# A release that sets eco_keep_setup_margin to 1 also counts the endpoints
+# whose setup slack lies under the setup margin, so that the rounds keep
+# the margin that a later change through a spare cell needs.
+proc setup_shortfall_count {margin} {
+    set count 0
+    foreach pin [hold_endpoints] {
+        set slack [get_property $pin slack_max]
+        if {$slack ne "" && $slack ne "INF" && abs($slack) < 1e6 && $slack < $margin} {
+            incr count
+        }
+    }
+    return $count
+}
+
 # Endpoints that miss setup or fall short of the hold margin, and pins over
 # a slew or capacitance limit of the libraries or the SDC
 proc violation_count {} {
-    return [expr {[sta::endpoint_violation_count max] + [hold_shortfall_count $::hold_margin]
-                  + [sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+    set count [expr {[sta::endpoint_violation_count max] + [hold_shortfall_count $::hold_margin]
+                     + [sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+    if {[info exists ::eco_keep_setup_margin] && $::eco_keep_setup_margin} {
+        set short [setup_shortfall_count $::setup_margin]
+        puts [format "11_eco: %d endpoints under the setup margin of %.1f ps" $short $::setup_margin]
+        incr count $short
+    }
+    return $count
 }
 
 # Each instance's master and place, and each net's pins, so that a round
@@ -110,8 +130,16 @@ while {$violations > 0 && $round < $eco_rounds} {
     }
 
     extract_stage_parasitics 11_eco_round$round
-    set violations [violation_count]
-    puts "11_eco: round $round rerouted [llength $nets] nets, $violations violations left"
+    set left [violation_count]
+    puts "11_eco: round $round rerouted [llength $nets] nets, $left violations left"
+    # Endpoints that the repair cannot lift to the setup margin would keep
+    # the rounds going for nothing: a round that leaves as many ends them.
+    if {[info exists ::eco_keep_setup_margin] && $::eco_keep_setup_margin && $left >= $violations} {
+        puts "11_eco: round $round left as many violations as before, no further round"
+        set violations $left
+        break
+    }
+    set violations $left
 }
 
 set antennas [check_antennas -report_file $report_dir/11_eco.antenna.rpt]

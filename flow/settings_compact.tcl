@@ -48,6 +48,17 @@ set bump_centred           1
 set bump_core_margin       2.4
 
 # ----------------------------------------------------------------------------
+# Spare cells
+# ----------------------------------------------------------------------------
+
+# The timing-driven placement put next-hop bank-select registers in the
+# south-east corner, 34.8 um from the nearest cluster, where the trial
+# placement had put none (run compact-9). Free row spans out of reach of
+# the clusters placed by the trial's registers get clusters of their own,
+# sampled every 6.5 um along every fourth row.
+set spare_row_samples      6.5
+
+# ----------------------------------------------------------------------------
 # Placement
 # ----------------------------------------------------------------------------
 
@@ -63,6 +74,17 @@ set place_density          0.56
 # the bank-select cells, ended at 103 to 108% with one edge a track over
 # (runs compact-2, compact-5 to compact-7).
 set place_routability_target 0.9
+
+# ----------------------------------------------------------------------------
+# ECO
+# ----------------------------------------------------------------------------
+
+# Global routing ends short of the 70 ps setup margin on some edges. With
+# the clusters placed for the free row spans, an ingress register kept 2.1
+# ps too little for a change through its nearest spare NAND2 (run
+# compact-11), so the repair rounds on the routed layout also count the
+# endpoints under the margin.
+set eco_keep_setup_margin  1
 
 # ----------------------------------------------------------------------------
 # Scan

@@ -305,7 +305,10 @@ foreach target [lsort -integer -index 0 [lsort -integer -index 1 $kept]] {
 
 # Clusters are bucketed by the reach, so each sample looks at the nine
 # buckets around it; a sample with no cluster there is out of reach.
-proc worst_reach {} {
+proc worst_reach {{samples {}}} {
+    if {$samples eq ""} {
+        set samples $::samples
+    }
     set buckets [dict create]
     foreach cluster $::clusters {
         lassign $cluster name cx cy
@@ -315,7 +318,7 @@ proc worst_reach {} {
     }
     set worst 0
     set worst_at {}
-    foreach sample $::samples {
+    foreach sample $samples {
         lassign $sample sx sy
         set nearest -1
         set bx [expr {$sx / $::reach}]
@@ -363,6 +366,52 @@ while {$worst > $trial_reach} {
 }
 
 # ----------------------------------------------------------------------------
+# Free row spans out of reach
+# ----------------------------------------------------------------------------
+
+# The real placement, driven by timing, can put registers where the trial
+# put none. A release that sets spare_row_samples samples its free row
+# spans every that many um along every fourth row, and a sample out of
+# reach of every cluster so far gets one at its nearest lattice point, or
+# at the sample itself where that point already has one. Rows that the
+# trial filled with registers thus gain no cluster.
+set row_sample_count 0
+set row_cluster_count 0
+if {[info exists spare_row_samples]} {
+    set step [dbu $spare_row_samples]
+    set row_samples {}
+    foreach entry $rows {
+        if {[expr {[dict get $entry y] / [dict get $entry height]}] % 4 != 0} {
+            continue
+        }
+        set y [expr {[dict get $entry y] + [dict get $entry height] / 2}]
+        foreach span [dict get $entry open] {
+            lassign $span x1 x2
+            for {set x [expr {$x1 + $step / 2}]} {$x < $x2} {incr x $step} {
+                lappend row_samples [list $x $y]
+            }
+        }
+    }
+    set row_sample_count [llength $row_samples]
+    set before [llength $clusters]
+    lassign [worst_reach $row_samples] worst_row worst_row_at
+    while {$worst_row > $trial_reach} {
+        if {[llength $clusters] > 2 * $lattice_count} {
+            error [format "spares: the free row spans leave too many sites out of reach: %d clusters (%d on the lattice), a row sample %.3f um from its nearest cluster at (%.3f, %.3f)" \
+                [llength $clusters] $lattice_count [microns $worst_row] [microns [lindex $worst_row_at 0]] [microns [lindex $worst_row_at 1]]]
+        }
+        set target [nearest_lattice_point {*}$worst_row_at]
+        if {[dict exists $used $target]} {
+            set target $worst_row_at
+        }
+        dict set used $target 1
+        make_cluster {*}$target open
+        lassign [worst_reach $row_samples] worst_row worst_row_at
+    }
+    set row_cluster_count [expr {[llength $clusters] - $before}]
+}
+
+# ----------------------------------------------------------------------------
 # Supplies and dont-touch marks
 # ----------------------------------------------------------------------------
 
@@ -393,6 +442,10 @@ set cell_count [expr {[llength $clusters] * [llength $spare_mix] / 2}]
 puts [format "spares: %d clusters (%d on the lattice) of %d cells (%d cells), %.3f um wide; worst reach %.3f um at (%.3f, %.3f) over %d samples of the trial placement" \
     [llength $clusters] $lattice_count [expr {[llength $spare_mix] / 2}] $cell_count [microns $cluster_width] \
     [microns $worst] [microns [lindex $worst_at 0]] [microns [lindex $worst_at 1]] [llength $samples]]
+if {[info exists spare_row_samples]} {
+    puts [format "spares: %d of the clusters cover %d samples of the free row spans, every %.3f um along every fourth row" \
+        $row_cluster_count $row_sample_count $spare_row_samples]
+}
 if {$worst > $trial_reach} {
     error [format "spares: a sample lies %.3f um from its nearest cluster, over the reach of %.3f um less the drift" \
         [microns $worst] $spare_reach]

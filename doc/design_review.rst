@@ -449,10 +449,13 @@ R1    The requirements' starting utilization of 46%     serious     Section 18.1
       hold: the compact core starts at 54.8%, and 46%               release 1.5's die goal replaces it, and     at most 31,000 um2) and its bad input
       would need a die of about 36,740 um2.                         the README lists the 46% as not met by      ``compact_die_grown``; README, open items
                                                                     release 1.5.
-R2    The flow repairs to 70 ps only up to global       serious     None to the plan: release 1.3 had +7.8 ps   own ``compact-check-spare-reach`` on the
-      routing, and run compact-2 had +11.1 ps after                 after the tree and +77.0 ps at the end.     final layout (passes, 13.9 ps left), sign-off
-      the tree, where no spare change would fit.                    The reach check judges the final layout.    ``slack``; the geometric reach of the
-                                                                                                                floorplan check is missed (section 18.7)
+R2    The flow repairs to 70 ps only up to global       serious     The reach check judges the final layout.    own ``compact-check-spare-reach`` on the
+      routing, and run compact-2 had +11.1 ps after                 Release 1.5's ECO stage counts endpoints    final layout (failed by 2.1 ps in run
+      the tree, where no spare change would fit.                    under 70 ps as violations, and its spare    compact-11; passes with 11.7 ps left in run
+                                                                    stage covers the free row spans (section    compact-12); the geometric reach of the
+                                                                    18.6).                                      floorplan check (missed in run compact-9,
+                                                                                                                13.10 um in run compact-12); sign-off
+                                                                                                                ``slack``
 R3    Hold repair puts delay cells after the address    serious     The path is reported on the routed layout,  own ``compact-floorplan-paths`` on the final
       multiplexer of the same-cycle path, which took                not at placement (section 18.3), and        database; sign-off ``slack`` at SS and FF
       170 ps at SS in run grade-2, more than the                    sign-off times it at every corner.

@@ -752,7 +752,7 @@ The feed points of sign-off's IR-drop analysis are in
 13.3 Spare cells
 ----------------
 
-Release 1.5 holds 92 clusters of the same 13 cells (1,196 spare cells),
+Release 1.5 holds 110 clusters of the same 13 cells (1,430 spare cells),
 placed anew for the compact rows, none of them used. The spare-cell table
 of section 11.2 is that of releases 1.3 and 1.4 and does not apply to
 release 1.5, whose clusters the final DEF names under the same prefix.

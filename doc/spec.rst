@@ -1912,6 +1912,23 @@ mix, reach and lattice of section 16. Every edge is repaired to the 70 ps
 of section 16.4 from placement to global routing, the ingress edge
 included, which release 1.4 left at 61.1 ps after its change.
 
+The compact placement is timing-driven and puts registers where the
+trial placement of section 16.4 put none, so release 1.5's spare stage
+also samples the free spans of every fourth row every 6.5 um, and gives a
+cluster, at its nearest lattice point, to each such sample that lies
+more than 13.5 um from every cluster placed so far (run compact-11). The
+release holds 110 clusters of 13 cells (1,430 spare cells): 75 on the
+lattice, 17 for samples of the trial pushed off their points, and 18 for
+the free row spans. Every register of the final layout lies within
+13.10 um of a cluster.
+
+Global routing's repair ends short of the 70 ps on some edges, 25 ps
+short on the worst. Release 1.5's ECO stage on the routed layout
+therefore also counts the endpoints under the margin of 70 ps as
+violations, and its rounds stop once a round leaves as many as before.
+The own reach check of section 16.4 then judges each endpoint against a
+change through its nearest spare NAND2 (run compact-12).
+
 18.7 Layout
 -----------
 
@@ -1933,6 +1950,8 @@ compact-7   holdback 0.15 on compact-6            n/a        n/a         1
 compact-8   routability target 0.9                +57.3 ps   -79.4 ps    0
 compact-9   BUFx8 scan-enable tree                +85.6 ps   +8.1 ps     0
 compact-10  free row spans sampled for spares     +89.6 ps   n/a         1
+compact-11  clusters for row spans out of reach   +83.1 ps   +9.5 ps     0
+compact-12  ECO counts endpoints under 70 ps      +83.1 ps   +9.5 ps     0
 ==========  ====================================  =========  ==========  ========
 
 The overflow that runs compact-2 to compact-7 left sat in the band's north
@@ -1969,6 +1988,25 @@ and aligner and fixup registers 17.3 and 16.7 um away, where the spare
 stage's trial placement had put none. Run compact-10 sampled every free
 row span as well, which gave 119 clusters and every register within
 13.1 um, but its 27 further clusters left global routing one M2 track over
-under ``template_bank2``. The layout of run compact-9 is kept, and the
-miss stands in ``signoff/pending`` until a spare stage that keeps the
-added clusters out of the band's north part is laid out.
+under ``template_bank2``.
+
+Run compact-11 kept the trial placement and the lattice of run compact-9,
+and gave a cluster only to the row samples that no cluster so far
+reached: 18 further clusters along the south and north edges, in the
+SRAM pin channels and beyond the SRAM rows' ends, none of them in the
+band between the SRAM rows. Global routing ended with no overflow, and
+every register of the legalized placement lies within 13.10 um of a
+cluster, but the layout routed at +49.8 ps of setup in the flow, and one
+ingress register kept 2.1 ps too little for a change through its nearest
+spare NAND2, 11.63 um away. The ECO stage had run no round, having no
+negative slack to repair.
+
+Run compact-12 is run compact-11 with the ECO stage counting the
+endpoints under 70 ps as violations. Its one round resized 29 cells and
+added 14 buffers for setup, and 872 hold buffers at endpoints that met
+hold narrowly, after which setup in the flow was +59.7 ps and hold
++12.8 ps. The count of register, SRAM and port endpoints under 70 ps,
+six, did not fall, and the rounds ended. The own reach check leaves
+11.7 ps at the worst endpoint, an ingress register, after a change
+through a NAND2 12.58 um away, and the floorplan check's geometric reach
+passes. Run compact-12 is the release layout.

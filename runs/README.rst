@@ -55,6 +55,8 @@ compact-8     global route (1.5)   -44       -87       +13       0         n/a  
 compact-9     GDS (1.5)            +61       0         +11       0         0      4,948
 compact-10    global route (1.5)   n/a       n/a       n/a       1         n/a    n/a
 release-1.5   command PASS (1.5)   +62       0         +11       0         0      4,719
+compact-11    GDS (1.5)            +50       0         +10       0         0      4,967
+compact-12    GDS (1.5)            +60       0         +13       0         0      5,020
 ============  ===================  ========  ========  ========  ========  =====  ==========
 
 The synthesis figures of syn-1 are the timer's report with ideal clocks and
@@ -93,4 +95,6 @@ repair at global routing, and compact-9 the flow's figures of its final
 stage. Compact-10 stopped at global routing in a clean build whose log
 kept no slack. Release-1.5 is the run of all six releases from
 one clone, with sign-off's figures of release 1.5; the command passes it,
-and its own floorplan check misses the spare reach.
+and its own floorplan check misses the spare reach. Compact-11 and compact-12 give
+the flow's figures of their final stage; compact-12 is the release
+layout of release 1.5.

@@ -39,11 +39,9 @@ The stage placed 119 clusters (111 on the lattice), 1,547 spare cells,
 and the floorplan check passed on the detailed placement with every
 register within 13.1 um of a cluster (+89.6 ps of setup in the flow).
 Global routing in the clean build of that commit then ended one M2 track
-over, again under ``template_bank2``::
-
-    [INFO GRT-9011] Tightest area (68.4, 126.5) (70.7, 128.8) um: 102% of what
-    detailed routing can fill; 0.1% of the die is above 100%.
-    Error: groute.tcl, 33 groute: overflow left
+over, again under ``template_bank2``: the tightest area, (68.4, 126.5) to
+(70.7, 128.8) um, at 102% of what detailed routing can fill, and the stage
+stopped on the overflow left (Catamaran-ENC tool log excerpts, section 4).
 
 The 27 further clusters are fixed cells in the rows where the template
 read data turns into the band. The change was taken back, the layout of

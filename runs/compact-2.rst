@@ -37,10 +37,8 @@ M6 / M7 used by signals         31.0/16.1%  24.6/15.5%
 
 One M2 edge was left a track over its adjusted capacity at (74.1, 126.5)
 um, just south of ``template_bank2``, where the stage-3 template
-registers sit (46 of 87 cells in an 8 x 7 um window)::
-
-    [INFO GRT-9010] 1 gcell edges exceed the adjusted capacity by 1 tracks;
-    all have free tracks.
+registers sit (46 of 87 cells in an 8 x 7 um window). The router's
+message is quoted in the Catamaran-ENC tool log excerpts, section 1.
 
 A second global route of the same placement with M2's holdback lowered
 from 0.20 to 0.10 left the edge at the same capacity of 17 tracks and one

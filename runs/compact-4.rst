@@ -18,11 +18,9 @@ pins lie.
 =========
 
 Timing repair at placement ended at +30.4 ps, against +69.9 ps in run
-compact-2, and detailed placement stopped::
-
-    [WARNING DPL-9532] 257 of them are fixed and lie under a placement
-    blockage, first PHY_EDGE_ROW_466_5_Right_0.
-    [ERROR DPL-0033] detailed placement checks failed during check placement.
+compact-2, and detailed placement stopped on its placement check, with
+257 fixed cells under a placement blockage (Catamaran-ENC tool log
+excerpts, section 2).
 
 The end taps of the rows under the strip are fixed cells, and a partial
 blockage may not cover them. The strip was dropped.

@@ -19,10 +19,9 @@ reached 103 to 108%.
 =========
 
 Global routing ended with no overflow (35,293 tracks at the first routes,
-wire length 432,605 um), the tightest area at 104%::
-
-    [INFO GRT-9038] Overflow: 2 tracks on 2 gcell edges, 0 edges short of tracks.
-    [INFO GRT-0018] Total wirelength: 432605 um
+wire length 432,605 um), the tightest area at 104%; the last extra
+iteration left 2 tracks over on 2 edges, with no edge short of tracks
+(Catamaran-ENC tool log excerpts, section 3).
 
 Setup was +57.3 ps at detailed placement, -79.4 ps after the clock tree
 and -44.4 ps after the repair at global routing. The two misses run from
@@ -31,8 +30,9 @@ enable tree the scan stitching builds of BUFx4 cells and marks
 dont-touch::
 
     16   67.1  282.4  126.5  517.3 ^ scan_enable_2_0_buffer/Y (BUFx4_ASAP7_75t_R)
-    [WARNING RSZ-9430] The slew limit, less the margin, is still not met at
-    1 driver(s) or their loads, such as scan_enable_2_0_buffer/Y.
+
+Timing repair reported the slew limit still missed at that driver
+(Catamaran-ENC tool log excerpts, section 3).
 
 Sign-off holds ``scan_en`` at 0 in the functional mode, but the flow's
 view leaves it free for hold repair, and timing repair goes by the worst

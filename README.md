@@ -146,7 +146,7 @@ drop rest on the SRAM's typical-only view and are estimates.
 | 1.2 | synthesis only, which releases 1.3 to 1.5 share; its placement, equivalence and early run were dropped from CI because `make signoff` lays it out and signs it off whole |
 | 1.3 | the layout to the GDS from the grade's synthesis, in the background beside the steps of releases 1.0 to 1.2; equivalence of the placed netlist; sign-off's early run; the floorplan check with the spare cells on the legalized placement, and its bad inputs |
 | 1.4 | patched testbench in both simulators (the TTL cases in the limits run); the netlist edit on release 1.3's routed netlist and its equivalence with the RTL; the metal-only stages from release 1.3's final database; the floorplan check of the used spare cells and its bad input; the GDS comparison with release 1.3 and its bad inputs |
-| 1.5 | synthesis, floorplan, global and detailed placement, in the background beside the steps of releases 1.0 to 1.4; sign-off's early run; the floorplan check with the compact targets on the legalized placement, with its listed spare-reach miss, and its bad inputs; the pin files against the integration notes, and its bad input |
+| 1.5 | synthesis, floorplan, global and detailed placement, in the background beside the steps of releases 1.0 to 1.4; sign-off's early run; the floorplan check with the compact targets on the legalized placement, and its bad inputs; the pin files against the integration notes, and its bad input |
 
 The whole sign-off runs are left to `make signoff`.
 

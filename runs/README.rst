@@ -57,6 +57,7 @@ compact-10    global route (1.5)   n/a       n/a       n/a       1         n/a  
 release-1.5   command PASS (1.5)   +62       0         +11       0         0      4,719
 compact-11    GDS (1.5)            +50       0         +10       0         0      4,967
 compact-12    GDS (1.5)            +60       0         +13       0         0      5,020
+release-1.5b  SIGNOFF PASS (1.5)   +64       0         +13       0         0      4,791
 ============  ===================  ========  ========  ========  ========  =====  ==========
 
 The synthesis figures of syn-1 are the timer's report with ideal clocks and
@@ -97,4 +98,6 @@ kept no slack. Release-1.5 is the run of all six releases from
 one clone, with sign-off's figures of release 1.5; the command passes it,
 and its own floorplan check misses the spare reach. Compact-11 and compact-12 give
 the flow's figures of their final stage; compact-12 is the release
-layout of release 1.5.
+layout of release 1.5. Release-1.5b is the run of all six releases from one
+clone of the commit with that layout, with sign-off's figures of release
+1.5, all six signed off.

@@ -1,30 +1,29 @@
 .. ==========================================================================
 .. release-1.5.rst
-.. Release run of version 1.5
+.. Release runs of version 1.5
 .. ==========================================================================
 
-=====================================================================
-release-1.5: make signoff on six releases, release 1.5 not signed off
-=====================================================================
+=======================================================================
+release-1.5: make signoff on six releases, release 1.5 signed off
+=======================================================================
 
 1. Runs
 =======
 
-Commit b7e9751 was cloned into an empty folder with an empty build folder
+Commit 087c29e was cloned into an empty folder with an empty build folder
 and an empty home folder, and ``make signoff SIGNOFF_ARGS="-j 4"
-SIGNOFF_COMPACT_ARGS="--record"`` was started there at 22:48 and ran to its
-end without a stop, on that commit alone. It rebuilt the six releases one
-after another, release 1.5 from its own synthesis, then ran the sign-off
-command whole on the six configurations in three lanes side by side (1.0
-then 1.1, 1.2 then 1.3, 1.4 then 1.5), four threads each, beside the own
-checks of the six releases in turn. Release 1.5's figures were written to
-``runs/signoff.csv``. The layouts took 13 minutes. Two earlier starts of
-the same run were stopped, one by a full disk and one by a stray kill,
-before any sign-off run began.
+SIGNOFF_COMPACT_ARGS="--record"`` was started there at 02:32 and ran to
+its end without a stop, on that commit alone (run release-1.5b). It
+rebuilt the six releases one after another, release 1.5 from its own
+synthesis, then ran the sign-off command whole on the six configurations
+in three lanes side by side (1.0 then 1.1, 1.2 then 1.3, 1.4 then 1.5),
+four threads each, beside the own checks of the six releases in turn.
+Release 1.5's figures were written to ``runs/signoff.csv``. The run took
+104 min 47 s (6,287 s), exit 0. The layouts took 10 minutes of it.
 
 Its final DEFs are given in the following table. Releases 1.0 to 1.4 are
 byte for byte those of their records, and release 1.5's DEF is that of run
-compact-9 in the working tree.
+compact-12 in the working tree.
 
 =======  ==================================================================  ==========================
 Release  Final DEF, SHA-256                                                  DEF against
@@ -34,8 +33,11 @@ Release  Final DEF, SHA-256                                                  DEF
 1.2      8aa8bbc1fa281998c6bed66b31be29f20f1ff51a1ad2935e19629c3082b9c8fb    release 1.2, byte for byte
 1.3      eed9fbb33594fda682b7224d01b6345f9e545d75c434cf0e8454fb6094aab6e1    release 1.3, byte for byte
 1.4      242aa8e33aaf4dfe5627d54c9c39c6299e9ca22f27edfacccdd010b19b20dc74    release 1.4, byte for byte
-1.5      79101c352446df1d7cb15b99b0d9b2afdb65a743a9d0f52111aeb126472a5268    run compact-9, byte for byte
+1.5      14be9293d76803466fab38ac58ee17c143aaa424dbeb007f324ec3488d6d8ae2    run compact-12, byte for byte
 =======  ==================================================================  ==========================
+
+An earlier run of the six releases, release-1.5 at commit b7e9751 with
+the layout of run compact-9, is summarized in section 8.
 
 2. Verdicts
 ===========
@@ -48,35 +50,23 @@ The verdict lines of the run::
     spare: SIGNOFF PASS catamaran_enc_spare: 30 passed; not applicable: frozen, antenna, rebuilt, levels
     metal: SIGNOFF PASS catamaran_enc_metal: 31 passed; not applicable: antenna, rebuilt, levels
     compact: SIGNOFF PASS catamaran_enc_compact: 29 passed; not applicable: frozen, antenna, rebuilt, levels, record
-    signoff: base-checks exit 0 ... metal-checks exit 0
-    signoff: compact-checks exit 2
+    signoff: base exit 0 ... compact exit 0
+    signoff: base-checks exit 0 ... compact-checks exit 0
 
-The run took 102 min 30 s. The sign-off command passes all six
-configurations, release 1.5's faults G1 and T1 to T3 included (4 of 4).
-
-Releases 1.0 to 1.4 sign off as before, with the own checks of each. Release
-1.5's own checks stopped at the floorplan check, on the listed spare-reach
-miss (``signoff/pending``)::
-
-    FAIL: spares: registers of u_aligner within 17.31 um of a cluster (reach 15.0 um)
-    FAIL: spares: registers of u_fixup within 16.66 um of a cluster (reach 15.0 um)
-    FAIL: spares: registers of u_nexthop within 34.80 um of a cluster (reach 15.0 um)
-    FAIL: spares: worst register u_nexthop.stage1_bank_select\[0\]\[2\]$_SDFFE_PP0P_ at 34.80 um from a cluster
-    137 checks passed, 4 failed
-
-so the run's ``make`` ended with an error, and release 1.5 is not signed
-off. The own checks that follow the floorplan check in ``make
-compact-checks`` were then run in the same clone, on the same build, by
-``make -k`` with their targets: all passed (section 5). ``--release`` was
-not run on release 1.5, because its own floorplan check fails.
+The sign-off command passes all six configurations, release 1.5's faults
+G1 and T1 to T3 included, and the own checks of all six releases pass.
+Release 1.5's item ``record`` is not applicable in this run because
+``--record`` wrote its figures (cell area 4,790.73 um2, setup +63.6 ps,
+hold +12.8 ps, power 100.23 mW, wire length 373,308 um) to
+``runs/signoff.csv`` instead of comparing them.
 
 3. Release 1.4 against release 1.5
 ==================================
 
-The figures of release 1.4 (run release-1.4b) and of release 1.5 (this
-run) are given in the following table. Slacks, skew, power, wire length
-and IR drop are sign-off's; port slack, insertion delay, overflow and
-track shares are the layout tool's and the own checks' on the same
+The figures of release 1.4 (run release-1.4b) and of release 1.5 (run
+release-1.5b) are given in the following table. Slacks, skew, power, wire
+length and IR drop are sign-off's; port slack, insertion delay, overflow
+and track shares are the layout tool's and the own checks' on the same
 layouts. Power is on the bench's workload at TT at 800 ps.
 
 =======================================  ======================  ======================
@@ -86,39 +76,44 @@ Die                                      155.952 x 234.360 um,   143.910 x 214.9
                                          36,548.9 um2            30,929.1 um2 (-15.4%)
 Core                                     153.036 x 230.040 um,   140.994 x 210.600 um,
                                          35,203.5 um2            29,693.3 um2
-Utilization, cells and SRAMs             49.9%                   58.5%
-Setup WNS ``func`` SS / TT / FF          +60.6 / +154.1 /        +62.3 / +144.9 /
-                                         +195.4 ps               +185.9 ps
-Hold WNS ``func`` SS / TT / FF           +39.3 / +22.7 / +10.2   +38.8 / +23.0 / +11.3
+Utilization, cells and SRAMs             49.9%                   54.8% at the floorplan,
+                                                                 58.7% final
+Setup WNS ``func`` SS / TT / FF          +60.6 / +154.1 /        +63.6 / +146.1 /
+                                         +195.4 ps               +187.6 ps
+Hold WNS ``func`` SS / TT / FF           +39.3 / +22.7 / +10.2   +41.5 / +26.1 / +12.8
                                          ps                      ps
-Setup WNS ``shift`` SS / TT / FF         +2,581.8 / +2,699.8 /   +2,597.0 / +2,710.7 /
-                                         +2,762.2 ps             +2,767.1 ps
-Hold WNS ``shift`` SS / TT / FF          +39.3 / +22.7 / +10.2   +38.8 / +23.0 / +11.3
+Setup WNS ``shift`` SS / TT / FF         +2,581.8 / +2,699.8 /   +2,588.9 / +2,702.7 /
+                                         +2,762.2 ps             +2,761.1 ps
+Hold WNS ``shift`` SS / TT / FF          +39.3 / +22.7 / +10.2   +41.5 / +26.1 / +12.8
                                          ps                      ps
-Port slack, ``desc`` inputs, setup SS /  +61.1 / +15.6 ps        +75.5 / +15.4 ps
+Port slack, ``desc`` inputs, setup SS /  +61.1 / +15.6 ps        +67.0 / +15.8 ps
 hold FF
-Port slack, ``desc_ready``               +196.1 / +53.4 ps       +186.3 / +67.8 ps
-Port slack, ``hdr_ready``                +74.4 / +38.1 ps        +62.1 / +25.8 ps
-Port slack, ``hdr`` outputs              +82.9 / +44.1 ps        +130.8 / +40.0 ps
-Insertion delay SS / FF (own check)      321.6 / 199.9 ps        306.2 / 193.0 ps
-Skew SS / FF (own check), sign-off       37.0 / 28.2 ps, 29.9    37.9 / 31.6 ps, 28.3
+Port slack, ``desc_ready``               +196.1 / +53.4 ps       +201.7 / +56.3 ps
+Port slack, ``hdr_ready``                +74.4 / +38.1 ps        +62.8 / +32.7 ps
+Port slack, ``hdr`` outputs              +82.9 / +44.1 ps        +115.8 / +44.1 ps
+Insertion delay SS / FF (own check)      321.6 / 199.9 ps        308.4 / 195.3 ps
+Skew SS / FF (own check), sign-off       37.0 / 28.2 ps, 29.9    33.7 / 29.9 ps, 25.9
 skew                                     ps                      ps
-Same-cycle address path, SS (flow)       +110.9 ps (release      +137.9 ps
+Same-cycle address path, SS (flow)       +110.9 ps (release      +91.8 ps
                                          1.2)
-Wire length                              383,188 um              358,980 um
+Wire length                              383,188 um              373,308 um
 Overflow at global route                 0                       0
 M6 / M7 supply share (own check)         21.4% / 22.8%           21.6% / 22.7%
-Power, of it leakage                     99.95 mW, 1.18 mW       99.75 mW, 1.18 mW
-Clock power                              3.49 mW                 3.41 mW
-IR drop VDD / VSS                        1.64% / 2.17%           1.86% / 2.17%
-Spare cells                              1,261 (97 clusters)     1,196 (92 clusters)
+Power, of it leakage                     99.95 mW, 1.18 mW       100.23 mW, 1.19 mW
+Clock power                              3.49 mW                 3.59 mW
+IR drop VDD / VSS                        1.64% / 2.17%           1.79% / 1.95%
+Spare cells                              1,261 (97 clusters)     1,430 (110 clusters)
+Cell area (sign-off)                     4,688.0 um2             4,790.7 um2
 =======================================  ======================  ======================
 
-The compact outline shortens the wires by 6% and keeps every edge's
-setup within a few ps of release 1.4, the descriptor inputs 14 ps better,
-because the next-hop row moved west. ``hdr_ready`` loses 12 ps: its pin is
-second from the north end of the east edge, and the holding-queue clock
-gates that it enables now lie in the south-east corner.
+The compact outline shortens the wires by 3% and keeps every edge's
+setup within a few ps of release 1.4, the descriptor inputs 6 ps better.
+``hdr_ready`` loses 12 ps: its pin is second from the north end of the
+east edge, and the holding-queue clock gates that it enables lie in the
+south-east corner. The same-cycle address path, from next-hop bank 0's
+read data to template bank 1's address, keeps +91.8 ps, 46 ps less than
+in run compact-9, whose spare stage put no cluster into the pin channels
+along the south edge.
 
 4. Worst paths
 ==============
@@ -130,71 +125,91 @@ table, one for each pipeline edge of the tightest five.
 ==================  ==========  ====================================================================
 Edge                WNS         Worst endpoint, start point
 ==================  ==========  ====================================================================
-holding queue       +62.1 ps    ``u_holdq.g_entry[2].u_entry_gate.u_icg/ENA`` from ``hdr_ready``
-ingress             +75.5 ps    ``u_ingress.ingress_word[79]`` D from ``desc_data[127]``
-fixup               +106.1 ps   ``u_fixup.fixup_header[481]`` D from ``u_merge.merge_fix_ipv6``
-template SRAM       +119.6 ps   ``template_bank0`` address from ``stage1_bank_select[3][1]``
-merge               +132.1 ps   ``u_merge.merge_checksum_sum[16]`` D from ``stage3_header_gap[0]``
+holding queue       +62.8 ps    ``u_holdq.g_entry[2].u_entry_gate.u_icg/ENA`` from ``hdr_ready``
+ingress             +67.0 ps    ``u_ingress.ingress_tag[10]`` D from ``desc_data[126]``
+template SRAM       +91.6 ps    ``template_bank1`` address from ``nexthop_bank0`` read data
+fixup               +109.2 ps   ``u_fixup.fixup_header[469]`` D from ``u_merge.merge_checksum_sum[1]``
+merge               +111.4 ps   ``u_merge.merge_checksum_sum[16]`` D from ``stage3_inner_plus8[0]``
 ==================  ==========  ====================================================================
 
 The picture of release 1.5 beside release 1.4's outline at the same scale
-is ``runs/images/catamaran_enc_compact.png``.
+is ``runs/images/catamaran_enc_compact.png`` (run compact-12).
 
 5. Own checks
 =============
 
-The own checks of release 1.5 on the final layout gave the following:
-the hold floor (``check-compact-hold``), the pin files against the
-integration notes and its bad input, the timing reach of the spares
-(13.9 ps left at the worst endpoint after a change 7.97 um away), the scan
-shift through all 16 chains (374 and 375 flip-flops), the four-state
-reset, the clock, SLVT (4.47%), track and layer targets, the hand-off
-SDCs against the committed constraints and their three bad inputs, the
-hold census, the port slack and the stage slack, all passed. The
-floorplan check passed 137 items and failed the four spare-reach items
-above, and its bad inputs (the cases of release 1.3 and the grown die)
-each failed it as they must in CI.
+``make compact-checks`` in the run gave exit 0: the hold floor (12.8 ps
+at FF, floor 5 ps), the pin files against the integration notes and its
+bad input, the timing reach of the spares (11.7 ps left at the worst
+endpoint after a change 12.58 um away), the floorplan check with the
+compact targets (141 items, the worst register 13.10 um from a cluster)
+and its bad inputs (the cases of release 1.3 and the grown die), the scan
+shift through all 16 chains, the four-state reset, the clock, SLVT
+(6.41%), track and layer targets, the hand-off SDCs against the committed
+constraints and their bad inputs, the hold census, the port slack and the
+stage slack.
 
 6. Views
 ========
 
-``make compact-views`` wrote release 1.5's hand-off views in this run's
-clone. Their SHA-256 are given in the following table.
+``make compact-views`` wrote release 1.5's hand-off views in the run's
+clone. The folder was then moved aside and ``make views`` wrote them again
+on the same build; every file of the two builds is byte for byte the
+same. Their SHA-256 are given in the following table.
 
-==================================  ==================================================================
+==================================  ================================================================
 View                                SHA-256
-==================================  ==================================================================
-catamaran_enc.gds                   0e1d6840e773f78681e2fc00779e898d49fe895f71a6aaf3426e60cebf4bfc61
+==================================  ================================================================
+catamaran_enc.func.ff.sdc           460d311629f2018cce6be0653d28858cd581e203a0537ca899f10ca088e51f0e
+catamaran_enc.func.ss.sdc           ca0d874bce5870b26fb559631b51f2ac0c6bbdf2c9df3d5db7b11f60407620b5
+catamaran_enc.func.tt.sdc           209b6f77e4b002a720aecebd42a7ebec56a19857ce91a2d76dbf045e873ea866
+catamaran_enc.gds                   c40b9a356a8f840116ff2d2960be4ab064e9c0589da09937942a140a4e7664ee
 catamaran_enc.lef                   b07fbbe7a976b378fba365bff58ceb1f33430c8ddb8341049d68a0e991d8811b
-catamaran_enc.v                     7cc0efd7f7d8228c8efc25b118a60e99e92a9350f013aed23cf7151f644553ff
-catamaran_enc.rcx_patterns.spef     ec9b4ffae7b769a276ff05aa9678d4dc6d5b7f6db637e9dc6b6252d57cd99c70
-catamaran_enc_ss.lib                079cb9b9005b9c66b4da98db9ee348fe7c3c374128adee73ffc9f22a22e27767
-catamaran_enc_tt.lib                abef1cbd3cffed6bedb5e80aa15d6af5190614e6243ff7d180eaf7159f755949
-catamaran_enc_ff.lib                ac51ed742ccd5b9e8fe0161106321784a9e70a39104fe9976155c86f0cb270e5
-catamaran_enc.func.ss.sdc           c5c5baa67c109b5ea20d20fae2928f3efad206b095cd5c47b01712c91a29904a
-catamaran_enc.func.tt.sdc           ffa8c99771159feeaefbb43e15e898009f546c8ec001a623ed94e5abc7e99a35
-catamaran_enc.func.ff.sdc           eac09aed9760b0d83daea42f0fac02081c21d35696b12802b915392c235a44f2
-catamaran_enc.shift.ss.sdc          a280fc6731bff489eac203c85540b12dd7c3ec0a68888d4157a68fa755f36b7d
-catamaran_enc.shift.tt.sdc          934e4190c42d604f1f0946b3bf3a39f6df204283ca0db67802824b8e630cb823
-catamaran_enc.shift.ff.sdc          3e46f8d4b96e7593270e1a622d54e0525386c74a6e4e08204c783926270576bc
-catamaran_enc_ss.model.sdc          0ff880b613cc09591279a414369387684207fda97167648245e3919fc0884c75
-catamaran_enc_tt.model.sdc          bfcdee6f41e6b7373b4b8da71a36d195f5d6247c4e18d2c5ffcf24bc3f95654d
-catamaran_enc_ff.model.sdc          3c77752efdca7b2cac232c52984a6ec85daad2acbc4185710127298b67fb7c50
-catamaran_enc.scan_chains.txt       b12f47e844563a594243f32597c3afe37f64421ce68ed969ebd98fc4517c95a8
-==================================  ==================================================================
+catamaran_enc.rcx_patterns.spef     308d251f58e7c016a431706b0a797223f0c44b7ccb176211c9211723fe14af59
+catamaran_enc.scan_chains.txt       93d99a91ead0dcdc67edc44a2b61761475d494874f46bfea0778cc5413cab10f
+catamaran_enc.shift.ff.sdc          b74f47dbf973e6f3a597d11e5fb52d82bfe8fde38ccf9bd2f9645952c85b9a45
+catamaran_enc.shift.ss.sdc          6068187ddb4ff3c45c847d2a4e60e727ea0e93773ac0affad9c4f19aed8055c7
+catamaran_enc.shift.tt.sdc          409030dc1790dbb10de695a167ae22e7c8d93e18116adbd973919de29f147aa2
+catamaran_enc.v                     f3f18997c2dac37407b05787c9f571ecb2ffa1324bb86ef71ba623b5720010cc
+catamaran_enc_ff.lib                cc77f5ee32efe23f1570747f95ad088126225539e8838e0b2d8d3edae2a5e043
+catamaran_enc_ff.model.sdc          0f0ae594127d819d049d30f9b8db6701bf41c316d33162ec4bb8ccb9e70dbfa5
+catamaran_enc_ss.lib                7fde6ded8b01ffaf43a8bfff87a58e60a2fcc41c032b40df2de7cbd66d4c4370
+catamaran_enc_ss.model.sdc          cc8b639629fd8a00f2863eec90ffe2bb0f604d000d66f77beaedf4a98bf93cbe
+catamaran_enc_tt.lib                6d82aebab4289d5a9bc3e407b81dd57407385611338c71a689c1f01f2fc2eeb1
+catamaran_enc_tt.model.sdc          911f8b3e2ca3d27603bf9482d117c7708484b6f5037e19caadd6b1b9b56b0379
+==================================  ================================================================
 
-The views were made once, in this clone, and were not compared with a
-second build.
+The GDS view is release 1.5's final GDS. The timing-model reports beside
+the Liberty views repeat as well.
 
 7. Not checked
 ==============
 
-- The spare reach of 15 um is missed at three units on the final layout,
-  listed in ``signoff/pending``; release 1.5 is not signed off.
-- ``--release`` was not run on release 1.5.
-- The views of release 1.5 were not built twice to show that they repeat.
-- The DRC deck ran on the windows that sign-off draws for one run; no
+- The DRC deck ran on the windows that sign-off draws for each run; no
   further draws were made on release 1.5.
 - As in every release: LVS is metal only, equivalence is proved with
   ``scan_en`` at 0, flat timing with a chip was not run, and the SRAM
   views are typical only.
+- Release 1.5 does not meet the requirements' starting utilization of
+  46%, which its die goal excludes (specification, section 18.1; design
+  review, case R1).
+
+8. Earlier run release-1.5
+==========================
+
+Commit b7e9751 was run the same way before (run release-1.5, 102 min
+30 s), with the layout of run compact-9 (final DEF 79101c35...). The
+command passed all six configurations, release 1.5 with 29 items and its
+faults 4 of 4, and releases 1.0 to 1.4 signed off with their own checks,
+but release 1.5's own floorplan check missed the spare reach of 15 um at
+three units::
+
+    FAIL: spares: registers of u_aligner within 17.31 um of a cluster (reach 15.0 um)
+    FAIL: spares: registers of u_fixup within 16.66 um of a cluster (reach 15.0 um)
+    FAIL: spares: registers of u_nexthop within 34.80 um of a cluster (reach 15.0 um)
+
+so ``make signoff`` ended with an error, ``--release`` was not run, and
+the views were built once. Its figures were: setup +62.3 / +144.9 /
++185.9 ps and hold +38.8 / +23.0 / +11.3 ps (SS / TT / FF), wire length
+358,980 um, power 99.75 mW, IR drop 1.86% / 2.17%, 92 clusters (1,196
+spare cells). Runs compact-11 and compact-12 then closed the miss.

@@ -31,19 +31,19 @@ catamaran_enc_1250mhz,timed_endpoints,27823
 catamaran_enc_1250mhz,wire_length_um,375311
 catamaran_enc_compact,bench_headers_per_cycle,1
 catamaran_enc_compact,bench_latency_cycles,7
-catamaran_enc_compact,cell_area_um2,4719.31
+catamaran_enc_compact,cell_area_um2,4790.73
 catamaran_enc_compact,core_area_um2,29693.3
 catamaran_enc_compact,die_area_um2,30929.1
 catamaran_enc_compact,excepted_endpoints,34
 catamaran_enc_compact,exceptions,9
-catamaran_enc_compact,hold_slack_ns,0.011336
+catamaran_enc_compact,hold_slack_ns,0.012843
 catamaran_enc_compact,max_delays_ns,0.8
 catamaran_enc_compact,period_ns,0.8
-catamaran_enc_compact,power_mw,99.7542
-catamaran_enc_compact,setup_slack_ns,0.062278
+catamaran_enc_compact,power_mw,100.233
+catamaran_enc_compact,setup_slack_ns,0.063617
 catamaran_enc_compact,synth_cells,24372
 catamaran_enc_compact,timed_endpoints,27823
-catamaran_enc_compact,wire_length_um,358984
+catamaran_enc_compact,wire_length_um,373308
 catamaran_enc_eco,bench_headers_per_cycle,1
 catamaran_enc_eco,bench_latency_cycles,7
 catamaran_enc_eco,cell_area_um2,4486.34

@@ -32,7 +32,7 @@ spare cells of release 1.4's change close up in
 `runs/images/catamaran_enc_metal.png` (run release-1.4). Release 1.5's
 placed cells and SRAMs, to the right of release 1.4's die outline at the
 same scale, are drawn in `runs/images/catamaran_enc_compact.png` (run
-compact-9, `make compact-image-outline`).
+compact-12, `make compact-image-outline`).
 
 ## Releases
 
@@ -43,13 +43,13 @@ compact-9, `make compact-image-outline`).
 | 1.2 | 1.1 at 1.25 GHz, from synthesis, in the same outline and pins | signed off | bae2ab0 (`v1.2`), release-1.2 |
 | 1.3 | 1.2 laid out again with 97 clusters of spare cells, for a later metal-only change | signed off | 5f41fcf (`v1.3`), release-1.3 |
 | 1.4 | 1.3 with an incoming TTL of 0 forwarded as 63, in the metal and via layers alone | signed off at bb9c391 (run release-1.4b); run release-1.4 at 7919dc5 (`v1.4`) ended SIGNOFF OPEN on a fault of its configuration, corrected since (below) | bb9c391, release-1.4b |
-| 1.5 | 1.4's function from synthesis in a compact outline, die 30,929.1 um2 | not signed off: SIGNOFF PASS from the command (29 passed), but the own floorplan check misses the spare reach (Open) | b7e9751, release-1.5 |
+| 1.5 | 1.4's function from synthesis in a compact outline, die 30,929.1 um2 | signed off at 087c29e (run release-1.5b); run release-1.5 at b7e9751 missed its own spare-reach check, closed since | 087c29e, release-1.5b |
 
-All six build from one checkout, and five sign off: `make signoff` rebuilds
+All six build from one checkout and sign off: `make signoff` rebuilds
 release 1.0 (final DEF SHA-256 c60bcf31...), the 1.1 ECO on it (final DEF
 9737dab7...), the 1.2 grade (final DEF 8aa8bbc1...), release 1.3 (final
 DEF eed9fbb3...), the change of release 1.4 on it (final DEF 242aa8e3...)
-and release 1.5 from its own synthesis, and runs the sign-off command
+and release 1.5 from its own synthesis (final DEF 14be9293...), and runs the sign-off command
 whole on `signoff/catamaran_enc.toml`, `signoff/catamaran_enc_eco.toml`,
 `signoff/catamaran_enc_1250mhz.toml`, `signoff/catamaran_enc_spare.toml`,
 `signoff/catamaran_enc_metal.toml` and `signoff/catamaran_enc_compact.toml`,
@@ -72,25 +72,25 @@ one of the nine changed nets.
 
 Each target of the specification is given against the measured figure of
 each release, from sign-off's whole run of it unless the row names the
-layout tool (release-1.0 to release-1.5 in `runs/`). Releases 1.2 to 1.5 have their own clock, port budgets and SRAM
+layout tool (release-1.0 to release-1.4b and release-1.5b in `runs/`). Releases 1.2 to 1.5 have their own clock, port budgets and SRAM
 power in their locked limits.
 
 | Target | 1.0 | 1.1 | 1.2 | 1.3 | 1.4 | 1.5 |
 |---|---|---|---|---|---|---|
-| Core clock at SS (0.63 V, 100 C), setup slack >= 0 | 1.0 GHz: +115.0 ps | 1.0 GHz: +50.9 ps | 1.25 GHz: +51.6 ps | 1.25 GHz: +74.5 ps | 1.25 GHz: +60.6 ps | 1.25 GHz: +62.3 ps |
-| Hold at FF >= 0 (1.2 to 1.5: >= 5 ps, goal) | +8.0 ps | +8.0 ps | +9.9 ps | +10.2 ps | +10.2 ps | +11.3 ps |
+| Core clock at SS (0.63 V, 100 C), setup slack >= 0 | 1.0 GHz: +115.0 ps | 1.0 GHz: +50.9 ps | 1.25 GHz: +51.6 ps | 1.25 GHz: +74.5 ps | 1.25 GHz: +60.6 ps | 1.25 GHz: +63.6 ps |
+| Hold at FF >= 0 (1.2 to 1.5: >= 5 ps, goal) | +8.0 ps | +8.0 ps | +9.9 ps | +10.2 ps | +10.2 ps | +12.8 ps |
 | Port budgets outside, desc / hdr | 400 / 500 ps | 400 / 500 ps | 320 / 400 ps | 320 / 400 ps | 320 / 400 ps | 320 / 400 ps |
-| Clock insertion delay <= 350 ps, skew <= 80 ps (flow, SS) | 300.7 / 33.1 ps | 318.2 / 49.1 ps | 297.7 / 28.2 ps | 321.6 / 37.0 ps | 321.6 / 37.0 ps | 306.2 / 38.0 ps |
+| Clock insertion delay <= 350 ps, skew <= 80 ps (flow, SS) | 300.7 / 33.1 ps | 318.2 / 49.1 ps | 297.7 / 28.2 ps | 321.6 / 37.0 ps | 321.6 / 37.0 ps | 308.4 / 33.7 ps |
 | Throughput, 1 header per cycle | 1.000 | 1.000 | 1.000 | 1.000 | 1.000 | 1.000 |
 | Latency <= 10 cycles | 7 | 7 | 7 | 7 | 7 | 7 |
-| SLVT share <= 35% of cells (own check) | 0.27% | 0.28% | 1.34% | 2.69% | 2.69% | 4.47% |
+| SLVT share <= 35% of cells (own check) | 0.27% | 0.28% | 1.34% | 2.69% | 2.69% | 6.41% |
 | Die area <= 36,600 um2 (1.5: <= 31,000 um2), aspect 1:1.5 | 36,548.9 um2 | same outline | same outline | same outline | same outline | 30,929.1 um2, 1:1.493 |
 | Starting utilization 46% (cells and SRAMs over the core) | 45.9% | same outline | same outline | same outline | same outline | 54.8%, not met (below) |
-| Cells <= 47,000 (synthesized / placed) | 23,392 / 27,989 | 24,501 / 29,237 | 24,411 / 29,951 | 24,411 / 31,329 (1,261 spare) | 1.3's cells, 3 spares used | 24,381 synthesized, 1,196 spare |
+| Cells <= 47,000 (synthesized / placed) | 23,392 / 27,989 | 24,501 / 29,237 | 24,411 / 29,951 | 24,411 / 31,329 (1,261 spare) | 1.3's cells, 3 spares used | 24,381 / 32,537 (1,430 spare) |
 | Grid tracks on M6 / M7 <= 25% (own check) | 21.4% / 22.8% | same grid | same grid | same grid | same grid | 21.6% / 22.7% |
 | Signals M2 to M7, nothing on V7 and above | yes | yes | yes | yes | yes | yes (own check) |
-| Static IR drop <= 3% per rail | 1.28% | 1.45% | 1.64% | 2.17% | 2.17% | 2.17% |
-| Power on the workload (estimate) | 78.95 mW | 79.99 mW | 99.33 mW | 99.95 mW | 99.95 mW | 99.75 mW |
+| Static IR drop <= 3% per rail | 1.28% | 1.45% | 1.64% | 2.17% | 2.17% | 1.95% |
+| Power on the workload (estimate) | 78.95 mW | 79.99 mW | 99.33 mW | 99.95 mW | 99.95 mW | 100.23 mW |
 
 The insertion and skew of release 1.2 are those of its release record
 (run release-1.2); an earlier layout run of the same layout read 297.5 ps.
@@ -103,18 +103,10 @@ drop rest on the SRAM's typical-only view and are estimates.
 
 ## Open
 
-- Release 1.5 is not signed off. Its own floorplan check misses the spare
-  reach of 15 um: next-hop bank-select registers in the south-east corner
-  lie 34.8 um from the nearest spare cluster, aligner and fixup registers
-  17.3 and 16.7 um (run compact-9). `signoff/pending` lists it, CI runs
-  the check with that miss listed, and `make signoff` fails on it. A spare
-  stage that also sampled every free row span reached every register but
-  left global routing a track over (run compact-10). The timing reach
-  check passes.
 - Release 1.5 does not meet the requirements' starting utilization of 46%:
   its die goal of 31,000 um2 excludes it, since the same cells and SRAMs
   at 46% need a die of about 36,700 um2. It starts at 54.8% and ends at
-  58.5% (specification, section 18.1; design review, case R1).
+  58.7% (specification, section 18.1; design review, case R1).
 
 - The DRC deck runs on 77 of the die's 384 windows in each run, drawn by the
   sign-off command. Further draws reached 134 windows on release 1.1,

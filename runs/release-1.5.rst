@@ -60,6 +60,23 @@ Release 1.5's item ``record`` is not applicable in this run because
 hold +12.8 ps, power 100.23 mW, wire length 373,308 um) to
 ``runs/signoff.csv`` instead of comparing them.
 
+Then ``signoff run signoff/catamaran_enc_compact.toml --release -j 4``
+ran on the same build, with an empty home folder, in 40 min 59 s (2,459
+s), exit 0. The command refuses ``--record`` together with
+``--release``, so release 1.5's figures come from the run above, and this
+run compared them with the record. Its closing lines, from its report::
+
+    PASS  drc          3 of 3 items passed, 1299 s
+            note: the deck ran on 66 of the die's 330 windows; --seed draws others
+    PASS  faults       4 of 4 items passed, 1152 s
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS catamaran_enc_compact: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+
+Each planted fault was caught: G1 (the header input budget) by setup at
+SS, 36.4 ps short from ``hdr_ready`` to a holding-queue clock gate, and
+the TTL mutants T1, T2 and T3 by the bench's limits test. Release 1.5
+passes its release bars at commit 087c29e.
+
 3. Release 1.4 against release 1.5
 ==================================
 

@@ -43,7 +43,7 @@ compact-12, `make compact-image-outline`).
 | 1.2 | 1.1 at 1.25 GHz, from synthesis, in the same outline and pins | signed off | bae2ab0 (`v1.2`), release-1.2 |
 | 1.3 | 1.2 laid out again with 97 clusters of spare cells, for a later metal-only change | signed off | 5f41fcf (`v1.3`), release-1.3 |
 | 1.4 | 1.3 with an incoming TTL of 0 forwarded as 63, in the metal and via layers alone | signed off at bb9c391 (run release-1.4b); run release-1.4 at 7919dc5 (`v1.4`) ended SIGNOFF OPEN on a fault of its configuration, corrected since (below) | bb9c391, release-1.4b |
-| 1.5 | 1.4's function from synthesis in a compact outline, die 30,929.1 um2 | signed off at 087c29e (run release-1.5b); run release-1.5 at b7e9751 missed its own spare-reach check, closed since | 087c29e, release-1.5b |
+| 1.5 | 1.4's function from synthesis in a compact outline, die 30,929.1 um2 | signed off at 087c29e (run release-1.5b, with `--release`); run release-1.5 at b7e9751 missed its own spare-reach check, closed since | 087c29e, release-1.5b |
 
 All six build from one checkout and sign off: `make signoff` rebuilds
 release 1.0 (final DEF SHA-256 c60bcf31...), the 1.1 ECO on it (final DEF

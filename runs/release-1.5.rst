@@ -129,8 +129,9 @@ setup within a few ps of release 1.4, the descriptor inputs 6 ps better.
 east edge, and the holding-queue clock gates that it enables lie in the
 south-east corner. The same-cycle address path, from next-hop bank 0's
 read data to template bank 1's address, keeps +91.8 ps, 46 ps less than
-in run compact-9, whose spare stage put no cluster into the pin channels
-along the south edge.
+in run compact-9. Run compact-9's spare stage put no cluster into the pin
+channels along the south edge, where this path turns; the paths were not
+compared cell by cell, so that cause is not shown.
 
 4. Worst paths
 ==============

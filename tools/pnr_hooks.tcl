@@ -11,6 +11,15 @@ proc tool_options {step} {
             # laypnr spends skew on timing unless -max_skew bounds it.
             return [list -max_skew $::clock_max_skew]
         }
+        hold_repair_routed {
+            # laypnr's hold repair also pads endpoints that meet the margin
+            # narrowly; -hold_missed_only leaves those as they are on the
+            # routed layout, where a release sets hold_missed_only_routed.
+            if {[info exists ::hold_missed_only_routed] && $::hold_missed_only_routed} {
+                return [list -hold_missed_only]
+            }
+            return {}
+        }
         default {
             return {}
         }

@@ -97,8 +97,9 @@ proc repair_hold {{routed 0}} {
     if {[llength $::hold_delay_cells]} {
         unset_dont_use $::hold_delay_cells
     }
+    set hook [expr {$routed ? "hold_repair_routed" : "hold_repair"}]
     repair_timing -hold -hold_margin $margin -max_utilization $::max_utilization \
-        -max_buffer_percent $::hold_buffer_percent
+        -max_buffer_percent $::hold_buffer_percent {*}[tool_options $hook]
     if {[llength $::hold_delay_cells]} {
         set_dont_use $::hold_delay_cells
     }

@@ -46,6 +46,27 @@ foreach inst [[block] getInsts] {
     $inst setLocation [expr {$sum_x / $loads}] [expr {$sum_y / $loads}]
     $inst swapMaster [[ord::get_db] findMaster $clock_gate_master]
 }
+
+# A release may stand chosen gates beside the input pin that their enables
+# come from instead (clock_gates_by_pin: pairs of port and instance pattern).
+if {[info exists clock_gates_by_pin]} {
+    foreach {port pattern} $clock_gates_by_pin {
+        set box [[lindex [[[block] findBTerm $port] getBPins] 0] getBBox]
+        set y [expr {([$box yMin] + [$box yMax]) / 2}]
+        set moved 0
+        foreach inst [[block] getInsts] {
+            if {[string match $clock_gate_pattern [[$inst getMaster] getName]] && [string match $pattern [$inst getName]]} {
+                set x [expr {[$core xMax] - [dbu $clock_gates_pin_inset] - [[$inst getMaster] getWidth]}]
+                $inst setLocation $x $y
+                incr moved
+            }
+        }
+        if {!$moved} {
+            error "cts: no clock gate matches $pattern"
+        }
+        puts "cts: $moved clock gates stand beside the $port pin"
+    }
+}
 detailed_placement
 set_dont_touch [get_cells $clock_mux]
 
@@ -57,11 +78,42 @@ set root_net [[$mux findITerm $clock_mux_output] getNet]
 set srams [lmap name [lsort [lmap inst [instances_of_master $sram_master] {$inst getName}]] {
     [block] findInst $name
 }]
-foreach inst $srams {
-    set iterm [$inst findITerm $sram_clock_pin]
-    if {[$iterm getNet] ne $root_net} {
-        error "cts: [$inst getName]/$sram_clock_pin is not on the clock mux output"
+
+# An SRAM takes its clock from the clock mux output, or from a clock gate
+# of its own whose clock pin is on that output. The pin on the mux output
+# is the SRAM's clock entry, which leaves the tree and gets a buffer.
+proc sram_clock_entry {inst root_net} {
+    set iterm [$inst findITerm $::sram_clock_pin]
+    set net [$iterm getNet]
+    if {$net eq $root_net} {
+        return $iterm
     }
+    set drivers {}
+    set loads {}
+    foreach term [$net getITerms] {
+        if {[$term isOutputSignal]} {
+            lappend drivers $term
+        } elseif {[$term isInputSignal]} {
+            lappend loads $term
+        }
+    }
+    if {[llength $drivers] == 1 && [llength $loads] == 1} {
+        set gate [[lindex $drivers 0] getInst]
+        if {[string match $::clock_gate_pattern [[$gate getMaster] getName]]} {
+            foreach term [$gate getITerms] {
+                if {[$term isInputSignal] && [$term getNet] eq $root_net} {
+                    return $term
+                }
+            }
+        }
+    }
+    error "cts: [$inst getName]/$::sram_clock_pin is neither on the clock mux output nor behind a gate of its own"
+}
+
+set sram_entries [dict create]
+foreach inst $srams {
+    set iterm [sram_clock_entry $inst $root_net]
+    dict set sram_entries [$inst getName] $iterm
     $iterm disconnect
 }
 
@@ -143,7 +195,14 @@ dict for {y members} $rows {
         set name [string map {. _ / _ \\ {} [ {} ] {}} [$inst getName]]
         set buffer [new_clock_buffer $sram_clock_buffer "sram_clock_$name" \
             [expr {$x - [[$row_buffer getMaster] getWidth]}] [expr {$y + $step}]]
-        [$inst findITerm $sram_clock_pin] connect [[$buffer findITerm Y] getNet]
+        set entry [dict get $sram_entries [$inst getName]]
+        $entry connect [[$buffer findITerm Y] getNet]
+        # A gate stands beside its buffer, on the side away from the row buffer.
+        set gate [$entry getInst]
+        if {$gate ne $inst} {
+            $gate setLocation [expr {round($x - [[$row_buffer getMaster] getWidth] - [[$gate getMaster] getWidth])}] \
+                [expr {round($y + $step)}]
+        }
         [$buffer findITerm A] connect [[$row_buffer findITerm Y] getNet]
     }
     lappend row_buffers [list $row_buffer $members]

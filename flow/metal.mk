@@ -220,18 +220,19 @@ METAL_SIGNOFF_CONFIG := signoff/catamaran_enc_metal.toml
 
 # make views gives the newest release's views; each release has its own
 # target too.
-.PHONY: views views-1.0 views-1.1 views-1.2 views-1.3 views-1.4 views-1.5 grade-views spare-views
+.PHONY: views views-1.0 views-1.1 views-1.2 views-1.3 views-1.4 views-1.5 views-1.6 grade-views spare-views
 
 grade-views: grade-release-views
 spare-views: spare-release-views
 
-views: views-1.5
+views: views-1.6
 views-1.0: release-views
 views-1.1: eco-views
 views-1.2: grade-views
 views-1.3: spare-views
 views-1.4: metal-views
 views-1.5: compact-views
+views-1.6: lowpower-views
 
 # ----------------------------------------------------------------------------
 # Further DRC draws

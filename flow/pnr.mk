@@ -493,9 +493,10 @@ include checks/targets.mk
 # Every release's layout is brought up to date first, one after another:
 # release 1.0 through the GDS, the 1.1 ECO on it, the grade and its
 # spare-cell layout from the grade's synthesis, the metal-only change on
-# that, and the compact outline from its own synthesis. The sign-off
-# command then runs whole on each configuration, three runs side by side
-# (1.0 then 1.1, 1.2 then 1.3, 1.4 then 1.5), while the project's own
+# that, and the compact outline and its low-power release from their own
+# syntheses. The sign-off command then runs whole on each configuration,
+# three runs side by side (1.0, 1.1 then 1.6; 1.2 then 1.3; 1.4 then 1.5),
+# while the project's own
 # checks, the hand-off views, the hold census, the port-slack report and
 # the pictures of every release run beside them, whatever the verdicts.
 # The command keeps a recipe line of its own, apart from $(MAKE), so that
@@ -513,6 +514,7 @@ layouts: $(FINAL_GDS) $(FINAL_DEF) $(PNR_BUILD)/final.v
 	@$(MAKE) --no-print-directory spare-gds
 	@$(MAKE) --no-print-directory metal-gds metal-syn
 	@$(MAKE) --no-print-directory compact-gds
+	@$(MAKE) --no-print-directory lowpower-gds
 
 base-checks: $(FINAL_GDS) $(FINAL_DEF) $(PNR_BUILD)/final.v
 	@$(MAKE) --no-print-directory check-floorplan CHECK_DEF=$(FINAL_DEF) check-scan check-reset-x \
@@ -520,13 +522,14 @@ base-checks: $(FINAL_GDS) $(FINAL_DEF) $(PNR_BUILD)/final.v
 
 # $(call signoff_run,CONFIG,NAME) runs the command on CONFIG and keeps its
 # output and exit status under SIGNOFF_LOGS/NAME. SIGNOFF_SPARE_ARGS,
-# SIGNOFF_METAL_ARGS and SIGNOFF_COMPACT_ARGS add options to release 1.3's,
-# 1.4's or 1.5's run alone, such
-# as --record, because the runs side by side must not write
-# runs/signoff.csv at once.
+# SIGNOFF_METAL_ARGS, SIGNOFF_COMPACT_ARGS and SIGNOFF_LOWPOWER_ARGS add
+# options to release 1.3's, 1.4's, 1.5's or 1.6's run alone, such as
+# --record, because the runs side by side must not write runs/signoff.csv
+# at once.
 SIGNOFF_SPARE_ARGS ?=
 SIGNOFF_METAL_ARGS ?=
 SIGNOFF_COMPACT_ARGS ?=
+SIGNOFF_LOWPOWER_ARGS ?=
 signoff_run = signoff run $(1) $(SIGNOFF_ARGS) > $(SIGNOFF_LOGS)/$(2).log 2>&1; \
     echo $$? > $(SIGNOFF_LOGS)/$(2).status; echo "$(2): $$(tail -n 1 $(SIGNOFF_LOGS)/$(2).log)"
 
@@ -534,21 +537,40 @@ signoff_run = signoff run $(1) $(SIGNOFF_ARGS) > $(SIGNOFF_LOGS)/$(2).log 2>&1; 
 checks_run = $(MAKE) --no-print-directory $(1) > $(SIGNOFF_LOGS)/$(2).log 2>&1; \
     echo $$? > $(SIGNOFF_LOGS)/$(2).status; echo "$(2): exit $$(cat $(SIGNOFF_LOGS)/$(2).status)"
 
-SIGNOFF_PARTS := base eco grade spare metal compact base-checks eco-checks grade-checks spare-checks metal-checks \
-                 compact-checks
+SIGNOFF_PARTS := base eco grade spare metal compact lowpower base-checks eco-checks grade-checks spare-checks \
+                 metal-checks compact-checks lowpower-checks
 
 signoff: layouts
 	@rm -rf $(SIGNOFF_LOGS) && mkdir -p $(SIGNOFF_LOGS)
-	@{ $(call signoff_run,$(SIGNOFF_CONFIG),base); $(call signoff_run,$(ECO_SIGNOFF_CONFIG),eco); } & \
+	@{ $(call signoff_run,$(SIGNOFF_CONFIG),base); $(call signoff_run,$(ECO_SIGNOFF_CONFIG),eco); \
+	  $(call signoff_run,$(LOWPOWER_SIGNOFF_CONFIG) $(SIGNOFF_LOWPOWER_ARGS),lowpower); } & \
 	{ $(call signoff_run,$(GRADE_SIGNOFF_CONFIG),grade); \
 	  $(call signoff_run,$(SPARE_SIGNOFF_CONFIG) $(SIGNOFF_SPARE_ARGS),spare); } & \
 	{ $(call signoff_run,$(METAL_SIGNOFF_CONFIG) $(SIGNOFF_METAL_ARGS),metal); \
 	  $(call signoff_run,$(COMPACT_SIGNOFF_CONFIG) $(SIGNOFF_COMPACT_ARGS),compact); } & \
 	{ $(call checks_run,base-checks,base-checks); $(call checks_run,eco-checks,eco-checks); \
 	  $(call checks_run,grade-checks,grade-checks); $(call checks_run,spare-checks,spare-checks); \
-	  $(call checks_run,metal-checks,metal-checks); $(call checks_run,compact-checks,compact-checks); } ; \
+	  $(call checks_run,metal-checks,metal-checks); $(call checks_run,compact-checks,compact-checks); \
+	  $(call checks_run,lowpower-checks,lowpower-checks); } ; \
 	wait
 	@failed=0; for part in $(SIGNOFF_PARTS); do \
 	    status=$$(cat $(SIGNOFF_LOGS)/$$part.status 2> /dev/null || echo missing); \
 	    echo "signoff: $$part exit $$status"; test "$$status" = 0 || failed=1; \
 	done; test $$failed = 0
+
+# ----------------------------------------------------------------------------
+# Workload power of a stage
+# ----------------------------------------------------------------------------
+
+# The layout tool's power report at TT on a placed or routed stage, with
+# the workload's activity from a sign-off run (POWER_ACTIVITY)
+.PHONY: power-estimate
+POWER_STAGE    ?= 9_groute
+POWER_ACTIVITY ?= build/signoff/catamaran_enc_compact/activity/activity.tcl
+
+power-estimate: $(PNR_BUILD)/$(POWER_STAGE).odb flow/power_estimate.tcl
+	@mkdir -p $(PNR_BUILD)/reports
+	PNR_POWER_STAGE=$(POWER_STAGE) PNR_POWER_ACTIVITY=$(POWER_ACTIVITY) \
+	    PNR_POWER_REPORT=$(PNR_BUILD)/reports/power.$(POWER_STAGE).rpt $(PNR) flow/power_estimate.tcl \
+	    > $(PNR_BUILD)/reports/power.$(POWER_STAGE).log 2>&1 || { tail -n 30 $(PNR_BUILD)/reports/power.$(POWER_STAGE).log; exit 1; }
+	@sed -n '1,20p' $(PNR_BUILD)/reports/power.$(POWER_STAGE).rpt

@@ -180,3 +180,4 @@ include flow/spare.mk
 include flow/metal.mk
 include checks/metal_gds.mk
 include flow/compact.mk
+include flow/lowpower.mk

@@ -23,7 +23,7 @@ COMPACT_MAKE = $(MAKE) --no-print-directory RTL_FILES="$(METAL_RTL_FILES)" SDC_F
 COMPACT_TARGETS_LIST := syn floorplan bumps place dplace cts groute route eco final gds image release-views \
                         equivalence check-floorplan check-scan check-reset-x check-targets \
                         check-view-sdc test-view-sdc-check hold-census port-slack stage-slack correlation \
-                        check-spare-reach floorplan-paths power-estimate
+                        check-spare-reach floorplan-paths power-estimate power-breakdown
 
 .PHONY: $(addprefix compact-,$(COMPACT_TARGETS_LIST)) compact-test
 

@@ -56,7 +56,7 @@ LOWPOWER_MAKE = $(MAKE) --no-print-directory RTL_FILES="$(LOWPOWER_RTL_FILES)" S
 LOWPOWER_TARGETS_LIST := syn floorplan bumps place dplace cts groute route eco final gds image release-views \
                          equivalence check-floorplan check-scan check-reset-x check-targets \
                          check-view-sdc test-view-sdc-check hold-census port-slack stage-slack correlation \
-                         check-spare-reach floorplan-paths power-estimate
+                         check-spare-reach floorplan-paths power-estimate power-breakdown
 
 .PHONY: $(addprefix lowpower-,$(LOWPOWER_TARGETS_LIST))
 

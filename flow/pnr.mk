@@ -574,3 +574,13 @@ power-estimate: $(PNR_BUILD)/$(POWER_STAGE).odb flow/power_estimate.tcl
 	    PNR_POWER_REPORT=$(PNR_BUILD)/reports/power.$(POWER_STAGE).rpt $(PNR) flow/power_estimate.tcl \
 	    > $(PNR_BUILD)/reports/power.$(POWER_STAGE).log 2>&1 || { tail -n 30 $(PNR_BUILD)/reports/power.$(POWER_STAGE).log; exit 1; }
 	@sed -n '1,20p' $(PNR_BUILD)/reports/power.$(POWER_STAGE).rpt
+
+# Power by class, unit, clock gate and hold cell from a sign-off run's
+# power check on the final layout (POWER_SIGNOFF, the release's own run)
+.PHONY: power-breakdown
+POWER_SIGNOFF ?= $(CORRELATE_SIGNOFF)
+
+power-breakdown: flow/power_breakdown.py
+	@mkdir -p $(PNR_BUILD)/reports
+	python3 flow/power_breakdown.py --signoff $(POWER_SIGNOFF) --netlist $(PNR_BUILD)/final.v \
+	    --before-eco $(PNR_BUILD)/10_route.v --out $(PNR_BUILD)/reports/power_breakdown.rpt

@@ -186,7 +186,8 @@ sram_count = sum(1 for name in power if master[name] == SRAM_MASTER)
 added = figures["power_mw"] - instance_sum
 
 out = open(args.out, "w")
-out.write(f"Workload power of {args.netlist} from {signoff}/power, mode func, corner TT\n\n")
+out.write(f"Workload power of {args.netlist} from {signoff}/power, mode func, corner TT\n")
+out.write("Written by flow/power_breakdown.py\n\n")
 out.write("Class figures (mW)\n")
 for name in ["power_mw", "internal_power_mw", "switching_power_mw", "leakage_power_mw", "clock_power_mw",
              "sequential_power_mw", "combinational_power_mw", "macro_power_mw", "pad_power_mw"]:

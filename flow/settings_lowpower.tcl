@@ -14,11 +14,11 @@
 
 # The holding queue's entry gates take their enables from hdr_ready, whose
 # pin is the second from the north on the east edge, while their registers
-# lie in the south-east corner. The gates stand beside the pin instead of
-# at their registers' centre, this far (um) inside the core's east edge,
-# so that the port's budget is spent on the clock branch, which the tree
-# builder balances, instead of on the enable's wire (specification,
-# section 19.7).
+# lie in the south-east corner. The gates are placed this far (um) inside
+# the core's east edge level with the pin before the tree is built, and
+# the timing repair after the tree takes them back to their registers.
+# Placed at their registers from the start, the layout left a global
+# routing edge over (specification, section 19.7).
 set clock_gates_by_pin     {hdr_ready *u_holdq.g_entry*.u_entry_gate.u_icg}
 set clock_gates_pin_inset  3.0
 

@@ -478,3 +478,56 @@ R8    It is the east edge that moves 12.04 um, with     note        Corrected in
       the deparser's channel; the west edge becomes                 integration notes.
       19.44 um shorter.
 ====  ================================================  ==========  ==========================================  ============================================
+
+8. Findings on the release 1.6 plan
+===================================
+
+The plan of the power recovery (the Catamaran-ENC specification, section
+19) was read against the requirements and the layout of run lowpower-2,
+hunting failing cases under backpressure and reset with the gated bank
+clocks, in scan, on the same-cycle address path, on the ``hdr_ready``
+edge and in the IR map. A cycle-by-cycle comparison of release 1.5's and
+release 1.6's next-hop unit over 800,000 random cycles, with about 17,800
+stalls right after a next-hop write, random resets, reads and read-backs,
+and 200,000 more with random ``test_mode`` and ``scan_en``, found no
+difference on the row or on any stage 1 output. That simulation was run
+once and is not one of the project's checks. The bank gates' test enables
+are on the scan-enable tree, and their enables keep +268 ps of setup at
+SS and +84.9 ps of hold at FF in sign-off. The same-cycle path gained
+(+111.6 ps against +91.9 ps). The mutants of the patch and the findings
+are given in the following table.
+
+====  ================================================  ==========  ==========================================  ============================================
+ID    Failing case                                      Severity    Fix                                         Covered by
+====  ================================================  ==========  ==========================================  ============================================
+V1    Section 19.7 claimed a gain from the entry        minor       Section 19.7 gives the three runs: the      runs lowpower-2 to lowpower-4; own
+      gates beside ``hdr_ready``, but the layout has                gates taken back in the tree stage, locked  ``lowpower-port-slack``
+      them within 1 um of their registers' centre;                  by the pin (insertion 381.3 ps), and at
+      the edge is release 1.5's.                                    their registers (an edge over).
+V2    The hold option's saving was stated as 872        minor       Section 19.8 gives the measured 203 cells   own ``lowpower-check-spare-reach`` (4.9 ps
+      cells and 0.08 mW; the layout holds 203 fewer                 and 0.015 mW, and the descriptor inputs'    left); ``lowpower-port-slack``; README,
+      (0.015 mW), and the descriptor inputs' edge fell              edge at +53.7 ps; the cause of the extra    open items
+      from +67.0 to +53.7 ps.                                       padding was not shown.
+V3    The next-hop SRAM clock pins, now driven by the   note        Section 19.6 corrected. The pins slew 42.8  ``lowpower-floorplan-paths`` (SS only); no
+      gates after their buffers, slew 42.8 ps at TT                 ps at TT in run lowpower-2, within the 60   own check of the TT limit at SRAM pins
+      (release 1.5: 26.4 ps); no check counts SRAM                  ps of section 6.3.
+      clock pins against the 60 ps limit.
+V4    The goal is met on the SRAM model's clock energy  note        Sections 19.1 and 19.8 say so; the README   none possible without a real SRAM view
+      (7.94 of 8.21 mW); the logic's own power falls                lists it.
+      by 1.1%.
+V5    Section 19.3 named the 158 ungated flip-flops     note        Corrected: 110 spare flip-flops and 48      none (documents)
+      wrongly.                                                      registers with a reset.
+V6    Two savings of section 19.6 were off (depth 2,    note        Recomputed: about 0.15 mW, and under 0.02   none (documents)
+      threshold).                                                   mW of leakage.
+P1    Gate enable without the stage 1 term: a stall     minor       The own bank-gate check compares the row    own ``check-bank-gate`` and
+      after a next-hop write leaves the row unknown                 with a table through stalls after writes;   ``test-bank-gate-check`` (fails on P1 and P6)
+      instead of the row just written (section 4.3);                the bench passes the mutant, because no
+      no port shows it.                                             port shows that row.
+P2    Gate enable without the ingress term, two banks'  serious     None needed: the bench fails them.          sign-off ``faults`` (``bench:run/test=
+      clocks exchanged, or a write's clock lost (P2 to                                                          workload``)
+      P4).
+P5    Gate enable selected by ``adv``, as the chip      note        An equivalent mutant; section 19.6 weighs    none (no simulation can fail)
+      enable is: only unselected banks keep old data.               it as a further saving.
+P6    Gates on stage 1's gated clock: the same effect   minor       As P1.                                      own ``test-bank-gate-check``
+      as P1.
+====  ================================================  ==========  ==========================================  ============================================

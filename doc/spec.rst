@@ -1908,9 +1908,15 @@ new pin positions, which the integration notes give.
 ----------------
 
 The spare stage counts the clusters anew for the compact rows, with the
-mix, reach and lattice of section 16. Every edge is repaired to the 70 ps
-of section 16.4 from placement to global routing, the ingress edge
-included, which release 1.4 left at 61.1 ps after its change.
+mix, reach and lattice of section 16. The repair aims at the 70 ps of
+section 16.4 on every edge from placement to global routing, the ingress
+edge included, which release 1.4 left at 61.1 ps after its change, and the
+ECO stage keeps aiming at it on the routed layout. It stops where a round
+leaves as many endpoints under 70 ps as before. Release 1.5 ends with six
+register, SRAM and port endpoints under 70 ps, on the ``hdr_ready`` edge
+(+62.8 ps in the flow at SS) and the descriptor inputs' edge (+67.0 ps),
+and the own reach check judges each of them against a change through its
+nearest spare NAND2.
 
 The compact placement is timing-driven and puts registers where the
 trial placement of section 16.4 put none, so release 1.5's spare stage
@@ -2010,3 +2016,275 @@ six, did not fall, and the rounds ended. The own reach check leaves
 11.7 ps at the worst endpoint, an ingress register, after a change
 through a NAND2 12.58 um away, and the floorplan check's geometric reach
 passes. Run compact-12 is the release layout.
+
+19. Release 1.6, power recovery
+===============================
+
+19.1 Release
+------------
+
+Release 1.6 is release 1.5 with the same function, clock, outline, pins,
+bump sites and grid, laid out from synthesis at a lower workload power.
+Its limits are release 1.5's with a goal of at most 94.7 mW of workload
+power at TT, which the locked limits derive as 45.0 mW for the nine SRAMs
+plus 90% of the 55.23 mW left of release 1.5's 100.23 mW. The RTL change
+is one patch in ``eco/lowpower/``, applied after the patches of releases
+1.1, 1.2 and 1.4 to a copy, so that releases 1.0 to 1.5 rebuild byte for
+byte. The locked bench with its two patches judges the function, and its
+sustained workload gives the activity.
+
+The goal is met by the gated clocks of the next-hop SRAMs, whose saving
+rests on the SRAM model's clock energy (section 19.2) and is an estimate.
+The logic's own power is nearly unchanged (section 19.8).
+
+19.2 Workload power of release 1.5
+----------------------------------
+
+The breakdown is taken from sign-off's power check on release 1.5's final
+layout (run power-1), whose table gives every instance's internal,
+switching and leakage power, by ``flow/power_breakdown.py``. The class
+figures of the command are given in the following table.
+
+=================================  =========
+Figure                             mW
+=================================  =========
+Workload power                     100.23
+Internal                           42.65
+Switching                          11.39
+Leakage                            1.19
+Clock (tree buffers and gates)     3.59
+Sequential (flip-flops)            10.37
+Combinational                      8.69
+Macro                              77.58
+=================================  =========
+
+The macro figure is more than the 45.0 mW of the fixed SRAM figure. The
+command adds 5.0 mW to each SRAM on top of what the macro's Liberty model
+states, and that model charges 1.345 pJ on each rising and each falling
+clock edge whatever the chip enable, 3.36 mW for each SRAM at 1.25 GHz,
+besides 0.129 mW of leakage and a little on the other pins. The nine
+SRAMs therefore count 45.0 mW fixed and 32.58 mW from the model, and the
+logic's own power is 22.65 mW, not 55.23 mW. The goal of section 19.1
+counts the model's 32.58 mW with the logic. It stays as locked. The model's
+clock energy is the part of the block's power that a gated SRAM clock
+changes, and figures that rest on it are estimates.
+
+The power of each unit is given in the following table. Logic that
+carries no unit in its name (synthesis and repair cells) is given to the
+unit of the nearest register or SRAM input that it drives. The clock tree
+holds the tree's buffers, the SRAM clock buffers and the clock gates.
+
+=============================  =======  ========  =========  =======
+Unit                           Cells    Internal  Switching  Total
+=============================  =======  ========  =========  =======
+Template SRAMs (model)         5        16.82     0.97       18.43
+Next-hop SRAMs (model)         4        13.48     0.15       14.15
+Clock tree                     245      1.21      2.38       3.59
+``u_template``                 2,501    2.29      1.29       3.59
+``u_fixup``                    5,191    1.87      1.56       3.45
+``u_aligner``                  3,122    1.81      1.46       3.26
+``u_merge``                    4,381    1.83      1.25       3.08
+``u_holdq``                    8,001    1.92      0.68       2.60
+Port buffers                   2,190    0.19      0.73       0.92
+``u_nexthop``                  555      0.40      0.51       0.91
+``u_ingress``                  1,305    0.47      0.12       0.59
+Hold cells                     3,336    0.19      0.30       0.50
+Spare cells                    1,430    0.17      0.00       0.17
+Scan-enable tree               276      0.00      0.00       0.00
+=============================  =======  ========  =========  =======
+
+19.3 Clock gates in the workload
+--------------------------------
+
+Of release 1.5's 6,110 flip-flops, 5,952 (97.4%) sit behind one of the 15
+clock gates. The other 158 are the 110 spare flip-flops and 48 valid
+bits and other registers with a reset. The workload sends one header in every cycle, so every gate of
+the pipeline is open in 99.3% of the cycles, the gate of the template
+bytes in 90.7% (header beats only), and the holding queue's entries 1 and
+2 never open, because with ``hdr_ready`` at 1 the queue holds one beat
+after every edge. The gates are given in the following table (enable
+high as the workload's activity gives it).
+
+==========================================  ======  ===========
+Gate                                        Flops   Enable high
+==========================================  ======  ===========
+``u_ingress.u_ingress_gate``                146     99.3%
+``u_ingress.u_head_gate``, ``u_tail_gate``  128     0.0%
+``u_ingress.u_staged_gate``                 64      4.3%
+``u_nexthop.u_stage1_gate``                 154     99.3%
+``u_template.u_stage2_gate``                251     99.3%
+``u_template.u_stage3_gate``                243     99.3%
+``u_template.u_template_gate``              617     90.7%
+``u_merge.u_merge_gate``                    771     99.3%
+``u_fixup.u_fixup_gate``                    665     99.3%
+``u_aligner.u_select_gate``                 53      99.3%
+``u_aligner.u_aligned_gate``                737     99.3%
+``u_holdq`` entry 0                         665     99.3%
+``u_holdq`` entries 1 and 2                 665     0.0%
+==========================================  ======  ===========
+
+The four next-hop banks and the five template banks are clocked in every
+cycle. Each next-hop bank's chip enable is high in 23.5% of the cycles,
+since a lookup reads one of four banks.
+
+19.4 Data that the header does not use
+--------------------------------------
+
+No beat reaches lanes 0 to 45 and template bytes 0 to 5 are not stored
+(section 3), so those lanes have no register. Of the remaining registers,
+the flip-flops whose output never toggles in the workload are those that
+load a constant or are never loaded. They number 2,217 of 6,110 and take
+1.21 mW, of which the idle holding-queue entries hold 1,312 at 0.29 mW.
+In the 544 template-byte, 592 merge, 592 fixup and 592 aligner flip-flops
+of the header, 97, 63, 47 and 20 never toggle, and no whole byte lane
+among them is idle: the workload's 128 tunnels of every kind and length
+reach every lane from 46 to 127 in some cycle. A still bit is a bit that
+all 128 templates share (version, type and protocol fields). A flip-flop
+that is clocked with unchanged data still takes about 1.4 uW in its clock
+pin.
+
+19.5 Hold cells
+---------------
+
+Release 1.5 holds 3,336 hold cells at 0.50 mW. By the unit of the
+endpoint that each one delays, 1,483 serve the holding queue (its scan
+inputs, timed at the core clock), 659 the template unit, 352 ingress, 316
+the next-hop unit and its SRAM inputs, 200 the aligner, 197 merge, 107
+fixup and 22 the ports. By the repairs' own counts they came from the
+hold repair after the tree (1,286), at global routing (1,177) and in the
+ECO stage (872).
+
+The ECO stage found no endpoint under the hold margin, and its repair
+still added 872 hold buffers. The router's hold repair pads endpoints
+that meet the margin narrowly by an allowance of its own for coupling and
+variation, up to 0.6% of the area, unless an option of the repair keeps it
+to the endpoints that miss the margin. It padded 1,015 endpoints so. The
+8 ps margin of section 15.6 already holds 3 ps for the flow's reading
+against sign-off and 5 ps for the chip's flat timing, so release 1.6 sets
+the option on the routed layout, where the ECO's repair runs on extracted
+wires. Run lowpower-1 set it at every hold repair, from the tree on, and
+the descriptor inputs' edge lost 8 ps in the flow, below what a change
+through a spare cell needs.
+
+19.6 Reductions weighed
+-----------------------
+
+The candidates are given in the following table with their savings
+estimated from sections 19.2 to 19.5. A change that only removes glitches
+is not credited, because the command counts none.
+
+=======================================  ===========  ==========================================  ========
+Reduction                                Saving       Cost and function                           Taken
+=======================================  ===========  ==========================================  ========
+Next-hop bank clocks gated by the bank   7.9 mW       four gates; the enable is the OR of the     yes
+enables of ingress and stage 1           (model)      two registered decodes; the chip enable
+                                                      is unchanged
+The same gates enabled by the chip       2.4 mW more  the chip enable's ``adv`` select on four    no
+enable itself                            (model)      gate enables; same function
+Template bank clocks gated               under 1.6    the enable would end the same-cycle path    no
+                                         mW (model)   of section 3.2 at a gate
+Header registers gated by lane group     under 0.7    about 10 gates and flags a stage; no lane   no
+on the header length                     mW           is idle in the workload (section 19.4)
+Registers loaded only on changed data    under 0.9    a comparator a group; only single bits      no
+                                         mW           keep their value (section 19.4)
+Holding-queue depth 2                    about 0.15   entries 1 and 2 are never open in the       no
+                                         mW           workload; the depth is set by size
+                                                      (section 12)
+Sizing and threshold off the critical    under 0.02   the logic's leakage bounds a threshold      no
+paths                                    mW (Vt)      swap; sizing spends the 70 ps kept for
+                                                      spare changes (section 16.4)
+No padding of endpoints that meet hold   0.08 mW      none; hold still meets the margin           yes
+on the routed layout                     (estimate)
+=======================================  ===========  ==========================================  ========
+
+A bank's chip enable can be 1 only in a cycle in which the descriptor in
+ingress (``adv`` = 1) or the one in stage 1 (``adv`` = 0) addresses it, so
+each next-hop bank's clock passes a gate of its own whose enable is the
+OR of the two bank decodes, without ``adv``. The chip enable, the write enable and their
+sources are those of section 4.3. A bank whose clock stops keeps its last
+read data instead of the unknown value that the model gives after an
+edge with the chip enable low, and the bank select passes neither. The
+stage 1 term keeps the rule of section 4.3 that a stall after a write
+reads the row just written. The block's ports never show that row, so
+the bench cannot tell the term's loss, and the own bank-gate check
+(``make check-bank-gate``) compares the next-hop row with a table through
+stalls after writes. With the enable at 41.3% the saving is 58.7% of the
+four banks' 13.45 mW of clock energy, and run lowpower-1 measured the
+gates open in 41.0% to 41.9% of the cycles.
+
+Each gate stands beside its bank's clock pin, between the bank's own
+clock buffer of section 6.3 and the pin, and the SRAM row's buffer is
+hooked to the tree as in section 6.3, so that the row keeps its lead over
+the flip-flops. Release 1.6 has
+19 clock gates, the 15 of section 6.3 and one for each next-hop bank.
+
+19.7 Header ready edge
+----------------------
+
+In release 1.5 the ``hdr_ready`` pin sits second from the north on the
+east edge, and the holding queue's entry gates, whose enables it drives,
+stand at their registers' centre in the south-east corner, about 142 um
+south of the pin. The pin order is fixed and spread over the whole edge,
+so the pin cannot move far, and release 1.6 tried the gates beside the
+pin, 3 um inside the core's east edge. The runs are given in the
+following table.
+
+==========  ==========================================  ===============================================
+Run         Entry gates                                 Result
+==========  ==========================================  ===============================================
+lowpower-2  placed beside the pin before the tree       a later step of the tree stage took them back
+                                                        to within 1 um of their registers' centre;
+                                                        ``hdr_ready`` +63.5 ps (release 1.5: +62.8 ps)
+lowpower-3  placed beside the pin and locked            insertion delay 381.3 ps at SS after the tree,
+                                                        over the 350 ps limit; legalization left a
+                                                        gate without its padding; stopped
+lowpower-4  at their registers' centre, as release 1.5  one global-routing edge over; stopped
+==========  ==========================================  ===============================================
+
+A gate beside the pin does not gain. The gating check is timed at the
+gate's own clock pin, which the tree builder brings earlier by as much as
+the gated branch to the registers grows, and the enables also take the
+queue's own registers (occupancy, ``adv`` and the aligner's valid bit),
+whose paths would grow by the same distance. The edge keeps release
+1.5's structure, and the 0.7 ps are within the difference between two
+layouts. The release layout is that of run lowpower-2, whose settings
+keep the placement beside the pin, because without it the global router
+left an edge over (run lowpower-4).
+
+19.8 Layout and result
+----------------------
+
+The release layout is run lowpower-2. Its figures from the whole
+sign-off run are given in the following table beside release 1.5's (run
+release-1.5b and run power-1).
+
+==============================================  ==========================  ==========================
+Figure                                          Release 1.5                 Release 1.6
+==============================================  ==========================  ==========================
+Workload power at TT                            100.23 mW                   92.02 mW
+SRAMs, fixed figure                             45.00 mW                    45.00 mW
+SRAMs, model (template / next-hop)              18.43 / 14.15 mW            18.42 / 6.21 mW
+Logic's own power                               22.65 mW                    22.40 mW
+Clock gates (flip-flops behind them)            15 (5,952)                  19 (5,952)
+Hold cells                                      3,336 (0.50 mW)             3,133 (0.48 mW)
+Setup at SS / TT / FF                           +63.6 / +146.1 / +187.6 ps  +53.4 / +145.4 / +185.5 ps
+Hold at SS / TT / FF                            +41.5 / +26.1 / +12.8 ps    +37.6 / +21.5 / +9.2 ps
+Static IR drop VDD / VSS                        1.79 / 1.95%                1.88 / 1.85%
+Cells, synthesized / placed                     24,381 / 32,537             24,393 / 32,398
+Cell area                                       4,790.7 um2                 4,772.7 um2
+Wire length                                     373,308 um                  366,242 um
+==============================================  ==========================  ==========================
+
+The workload power falls by 8.21 mW, of which the next-hop SRAMs' model
+takes 7.94 mW and the logic 0.25 mW, so the goal rests on the SRAM model.
+The logic's own power falls by 1.1%, not by the 10% that the goal's
+derivation credits to it. The hold repair on the routed layout added one
+buffer instead of 872, but the repairs after the tree and at global
+routing added 669 more than in release 1.5, so the layout holds 203 fewer
+hold cells and 0.015 mW less in them. The descriptor inputs' edge keeps
++53.7 ps in the flow at SS (release 1.5: +67.0 ps), with its inputs
+padded to 26.4 ps of hold at FF (15.8 ps), and the own reach check passes
+with 4.9 ps left at ``u_ingress.ingress_tag[13]``. The cause of the extra
+padding was not shown. The next-hop SRAM clock pins slew 64 ps at SS in
+the flow (release 1.5: 38 ps), because each gate drives its pin after the
+bank's buffer.

@@ -16,7 +16,7 @@
 # pin is the second from the north on the east edge, while their registers
 # lie in the south-east corner. The gates are placed this far (um) inside
 # the core's east edge level with the pin before the tree is built, and
-# the timing repair after the tree takes them back to their registers.
+# a later step of the tree stage takes them back to their registers.
 # Placed at their registers from the start, the layout left a global
 # routing edge over (specification, section 19.7).
 set clock_gates_by_pin     {hdr_ready *u_holdq.g_entry*.u_entry_gate.u_icg}

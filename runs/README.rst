@@ -58,6 +58,11 @@ release-1.5   command PASS (1.5)   +62       0         +11       0         0    
 compact-11    GDS (1.5)            +50       0         +10       0         0      4,967
 compact-12    GDS (1.5)            +60       0         +13       0         0      5,020
 release-1.5b  SIGNOFF PASS (1.5)   +64       0         +13       0         0      4,791
+power-1       power check (1.5)    n/a       n/a       n/a       n/a       n/a    4,791
+lowpower-1    GDS (1.6)            +51       0         +8        0         0      n/a
+lowpower-2    GDS (1.6)            +59       0         +9        0         0      4,773
+lowpower-3    clock tree (1.6)     n/a       n/a       n/a       n/a       n/a    n/a
+lowpower-4    global route (1.6)   n/a       n/a       n/a       1         n/a    n/a
 ============  ===================  ========  ========  ========  ========  =====  ==========
 
 The synthesis figures of syn-1 are the timer's report with ideal clocks and
@@ -100,4 +105,11 @@ and its own floorplan check misses the spare reach. Compact-11 and compact-12 gi
 the flow's figures of their final stage; compact-12 is the release
 layout of release 1.5. Release-1.5b is the run of all six releases from one
 clone of the commit with that layout, with sign-off's figures of release
-1.5, all six signed off.
+1.5, all six signed off. Power-1 is sign-off's power check alone on
+release 1.5's final layout, whose instance table gives the breakdown of
+release 1.6's plan (``runs/power/power-1.txt``). The lowpower runs are
+release 1.6 from its own synthesis. Lowpower-1 and lowpower-2 give the
+flow's figures of their final stage and lowpower-2 sign-off's cell area
+of its whole run; lowpower-3 stopped in the clock-tree stage and
+lowpower-4 at global routing. Lowpower-2 is the release layout of
+release 1.6.

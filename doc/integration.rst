@@ -756,3 +756,44 @@ Release 1.5 holds 110 clusters of the same 13 cells (1,430 spare cells),
 placed anew for the compact rows, none of them used. The spare-cell table
 of section 11.2 is that of releases 1.3 and 1.4 and does not apply to
 release 1.5, whose clusters the final DEF names under the same prefix.
+
+14. Release 1.6
+===============
+
+14.1 What changes for the neighbours
+------------------------------------
+
+Release 1.6 is release 1.5 at lower power (the Catamaran-ENC
+specification, section 19). Its function, ports, pin order and pin
+positions, clock, port budgets, scan chains, outline, bump openings and
+grid are those of release 1.5, and the tables of sections 13.1 and 13.2
+apply unchanged. The layout is new from synthesis, so every hand-off view
+is new (``make views``, in ``build/lowpower/pnr/views``). Each next-hop
+SRAM's clock passes a clock gate of its own, which is invisible at the
+ports. The release holds 111 clusters of 13 spare cells (1,443 cells),
+placed anew, none of them used. As for release 1.5, the spare-cell table
+of section 11.2 does not apply, and the final DEF names the clusters
+under the same prefix.
+
+14.2 Block power for the chip budget
+------------------------------------
+
+The block has one supply pair. Its power on the bench's sustained
+workload at TT (0.7 V, 1.25 GHz) is given in the following table, from
+the whole sign-off run of the release layout (run lowpower-2). The SRAM
+rows rest on the macro's fixed figure of 5.0 mW each and on its
+typical-only Liberty model, so they and the totals are estimates.
+
+=============================  ========  ==========================================
+Part                           Power     Basis
+=============================  ========  ==========================================
+Standard cells                 22.40 mW  extracted layout, workload activity
+SRAMs, fixed figure            45.00 mW  5.0 mW for each of nine SRAMs (estimate)
+SRAMs, Liberty model           24.62 mW  clock energy of the model (estimate)
+Total, drawn from VDD          92.02 mW  131.5 mA at 0.7 V (estimate)
+Returned on VSS                          131.5 mA (estimate)
+=============================  ========  ==========================================
+
+The static IR drop at that power is 13.2 mV (1.88%) on VDD and 12.9 mV
+(1.85%) on VSS, fed at the 240 points of the bump openings' straps; the
+bumps and the package come on top.

@@ -2247,16 +2247,17 @@ the gated branch to the registers grows, and the enables also take the
 queue's own registers (occupancy, ``adv`` and the aligner's valid bit),
 whose paths would grow by the same distance. The edge keeps release
 1.5's structure, and the 0.7 ps are within the difference between two
-layouts. The release layout is that of run lowpower-2, whose settings
+layouts: sign-off gives +63.2 ps against +63.6 ps. The release layout is that of run lowpower-2, whose settings
 keep the placement beside the pin, because without it the global router
 left an edge over (run lowpower-4).
 
 19.8 Layout and result
 ----------------------
 
-The release layout is run lowpower-2. Its figures from the whole
-sign-off run are given in the following table beside release 1.5's (run
-release-1.5b and run power-1).
+The release layout is run lowpower-2, which run release-1.6 rebuilt
+byte for byte from a clean clone. Its figures from the whole sign-off
+run, which run release-1.6 repeats, are given in the following table
+beside release 1.5's (run release-1.5b and run power-1).
 
 ==============================================  ==========================  ==========================
 Figure                                          Release 1.5                 Release 1.6

@@ -63,6 +63,7 @@ lowpower-1    GDS (1.6)            +51       0         +8        0         0    
 lowpower-2    GDS (1.6)            +59       0         +9        0         0      4,773
 lowpower-3    clock tree (1.6)     n/a       n/a       n/a       n/a       n/a    n/a
 lowpower-4    global route (1.6)   n/a       n/a       n/a       1         n/a    n/a
+release-1.6   SIGNOFF PASS (1.6)   +53       0         +9        0         0      4,773
 ============  ===================  ========  ========  ========  ========  =====  ==========
 
 The synthesis figures of syn-1 are the timer's report with ideal clocks and
@@ -112,4 +113,6 @@ release 1.6 from its own synthesis. Lowpower-1 and lowpower-2 give the
 flow's figures of their final stage and lowpower-2 sign-off's cell area
 of its whole run; lowpower-3 stopped in the clock-tree stage and
 lowpower-4 at global routing. Lowpower-2 is the release layout of
-release 1.6.
+release 1.6. Release-1.6 is the run of all seven releases from one clone
+of the commit with that layout, with sign-off's figures of release 1.6,
+all seven signed off.

@@ -24,6 +24,11 @@ Synthesis gave 24,393 cells with 19 clock gates (release 1.5: 24,381 and
 2. Result
 =========
 
+At global routing the layout tool's power report at TT, with release
+1.5's workload activity (``make lowpower-power-estimate``), gave 47.2 mW
+for the cells and the SRAM models, against 56.1 mW for release 1.5's
+global routing, before the sign-off run below.
+
 The layout routed with no marker in the router and no overflow, with
 2,039 hold cells against 3,336 in release 1.5. Sign-off's power, slack
 and electrical checks (``--only power,slack,electrical``) passed::

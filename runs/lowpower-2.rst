@@ -33,6 +33,12 @@ where release 1.5 has them (the stage's DEF has them there; which step
 moved them was not isolated), so the ``hdr_ready`` edge is release 1.5's:
 +63.5 ps at SS in the flow against +62.8 ps.
 
+At global routing the layout tool's power report at TT, with the
+workload's activity of run lowpower-1 (``make lowpower-power-estimate``),
+gave 47.9 mW for the cells and the SRAM models; the same report on
+release 1.5's global routing with its own activity gave 56.1 mW, against
+sign-off's 55.23 mW on its final layout.
+
 A whole sign-off run (``signoff run signoff/catamaran_enc_lowpower.toml -j 4``,
 in the working build) passed 29 items, the power goal, the hold goal and
 the seven faults among them, and failed ``record`` alone, because

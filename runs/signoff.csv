@@ -59,6 +59,21 @@ catamaran_enc_eco,setup_slack_ns,0.050915
 catamaran_enc_eco,synth_cells,24501
 catamaran_enc_eco,timed_endpoints,27823
 catamaran_enc_eco,wire_length_um,394898
+catamaran_enc_lowpower,bench_headers_per_cycle,1
+catamaran_enc_lowpower,bench_latency_cycles,7
+catamaran_enc_lowpower,cell_area_um2,4772.7
+catamaran_enc_lowpower,core_area_um2,29693.3
+catamaran_enc_lowpower,die_area_um2,30929.1
+catamaran_enc_lowpower,excepted_endpoints,34
+catamaran_enc_lowpower,exceptions,9
+catamaran_enc_lowpower,hold_slack_ns,0.009166
+catamaran_enc_lowpower,max_delays_ns,0.8
+catamaran_enc_lowpower,period_ns,0.8
+catamaran_enc_lowpower,power_mw,92.0226
+catamaran_enc_lowpower,setup_slack_ns,0.05344
+catamaran_enc_lowpower,synth_cells,24384
+catamaran_enc_lowpower,timed_endpoints,27831
+catamaran_enc_lowpower,wire_length_um,366242
 catamaran_enc_metal,bench_headers_per_cycle,1
 catamaran_enc_metal,bench_latency_cycles,7
 catamaran_enc_metal,cell_area_um2,4687.95

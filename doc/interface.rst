@@ -22,25 +22,28 @@ same descriptor stream and are answered in order on the output stream.
 Everything below is seen at the ports. Internal timing is given in the
 Catamaran-ENC specification.
 
-This specification covers releases 1.0, 1.1 and 1.2, which have the same
-ports and formats. Release 1.1 adds one field, the outer IPv6 flow label of
+This specification covers releases 1.0 to 1.6, which have the same ports
+and formats. Release 1.1 adds one field, the outer IPv6 flow label of
 section 6.2, and differs from release 1.0 in nothing else. Release 1.2 is
 the speed grade of release 1.1 at 1.25 GHz. It has the function, latency
 and throughput of release 1.1, and its port timing is scaled to its period
-as given in the following table.
+as given in the following table. Release 1.4 changes the TTL rule of
+sections 5.1 and 6.3. Releases 1.3, 1.5 and 1.6 have the ports, function
+and timing of releases 1.2, 1.4 and 1.5.
 
-=========  ===========  ==========================  ==========================
-Release    ``clk``      ``desc_*`` budget outside   ``hdr_*`` budget outside
-=========  ===========  ==========================  ==========================
-1.0, 1.1   1.0 GHz      400 ps                      500 ps
-1.2        1.25 GHz     320 ps                      400 ps
-=========  ===========  ==========================  ==========================
+===========  ===========  ==========================  ==========================
+Release      ``clk``      ``desc_*`` budget outside   ``hdr_*`` budget outside
+===========  ===========  ==========================  ==========================
+1.0, 1.1     1.0 GHz      400 ps                      500 ps
+1.2 to 1.6   1.25 GHz     320 ps                      400 ps
+===========  ===========  ==========================  ==========================
 
 A budget is the part of the cycle that the neighbour and the wire to it may
 take, counted from the mean clock arrival at the block's registers, on
-inputs and outputs alike. The header budget of release 1.2 must also cover
-the wire across the channel to the deparser, which does not scale with the
-clock. In every release ``scan_clk`` runs at 200 MHz with 2.0 ns budgets.
+inputs and outputs alike. The header budget of releases 1.2 to 1.6 must
+also cover the wire across the channel to the deparser, which does not scale
+with the clock. In every release ``scan_clk`` runs at 200 MHz with 2.0 ns
+budgets.
 
 2. Ports
 ========
@@ -52,7 +55,7 @@ The ports are listed in the following table. All inputs and outputs except
 ===============  ====  =====  =====================================================
 Port             Dir   Width  Description
 ===============  ====  =====  =====================================================
-``clk``          in    1      Core clock, 1.0 GHz (1.25 GHz in release 1.2)
+``clk``          in    1      Core clock, 1.0 GHz (1.25 GHz in releases 1.2 to 1.6)
 ``rst_n``        in    1      Asynchronous reset request, active low (section 7)
 ``desc_valid``   in    1      Descriptor valid
 ``desc_data``    in    128    Descriptor (section 3)
@@ -87,11 +90,13 @@ Both streams use valid/ready. A transfer takes place at a rising edge of
 --------------------------
 
 With ``hdr_ready`` held at 1, the block accepts one descriptor in every cycle
-and produces one beat in every cycle. A descriptor transferred at rising edge
-*n* presents its beat (``hdr_valid`` = 1) after rising edge *n* + 7, so the
-latency is 7 cycles. ``hdr_ready`` at 0 stops the output stream, and
-``desc_ready`` falls once the internal buffering is full. Backpressure never
-changes the content or order of the beats.
+and produces one beat in every cycle. When ``hdr_ready`` has been 1 since the
+block was last empty, a descriptor transferred at rising edge *n* presents
+its beat (``hdr_valid`` = 1) after rising edge *n* + 7, so the latency is 7
+cycles. ``hdr_ready`` at 0 stops the output stream, and ``desc_ready`` falls
+once the internal buffering is full. Beats left waiting by backpressure
+delay later descriptors until gaps in the input drain them. Backpressure
+never changes the content or order of the beats.
 
 3. Descriptor formats
 =====================
@@ -196,7 +201,7 @@ table.
 Byte    Field                     Meaning
 ======  ========================  ==================================================
 74      Header length             Outer header length *H* in bytes, 18 to 74
-75      Encapsulation type        Bits [2:0] (table below); bits [7:3] reserved
+75      Encapsulation type        Bits [2:0] (table below); bits [7:3] reserved, ignored
 76      L3 offset                 Byte offset *L* of the IPv4 or IPv6 header
 77      Per-hop offset            Byte offset *P* of the per-hop field
 78, 79  Checksum base             Ones' complement sum of the IPv4 header words with
@@ -223,7 +228,8 @@ Type  Outer header                Per-hop field written at *P*
 ====  ==========================  ===================================================
 
 An Ethernet header may carry one VLAN tag, which moves *L* from 14 to 18. The
-template owner sets *L* and *P* accordingly.
+template owner sets *L* and *P* accordingly. For types 0 and 1 the IPv4
+header has no options and the IPv6 header no extension header.
 
 5. Output beats
 ===============
@@ -237,7 +243,7 @@ Kind  Beat            hdr_bytes    Lanes
 ====  ==============  ===========  ==========================================================
 0     Header          *H* + 8      120-*H* to 119: outer header bytes 0 to *H*-1;
                                    120 to 127: NSH
-1     Discard         0            126: opcode in [3:0]; 127: error code
+1     Discard         0            126: 0 in [7:4], opcode in [3:0]; 127: error code
 2     Write ack       0            126: opcode in [7:4], memory select in [3:0]; 127: row
 3     Read data       16           112 to 127: the row, bits [127:120] in lane 112
 ====  ==============  ===========  ==========================================================
@@ -252,8 +258,9 @@ never written since power-up is undefined.
 -----------------------
 
 A descriptor that fails a check returns a discard beat and has no other
-effect. Where several checks fail, the lowest code is reported. The codes are
-given in the following table.
+effect, except that a WRITE_HI consumes the staged half (section 3.2).
+Where several checks fail, the lowest code is reported. The codes are given
+in the following table.
 
 ====  ============================  ==============================================
 Code  Name                          Condition
@@ -312,9 +319,10 @@ Type  Field                Offset  Value
 1, 3  IPv6 payload length  4       *IP length*
 1     UDP source port      40      {2'b11, flow hash [29:16] ^ flow hash [13:0]}
 1     UDP length           44      *IP length*
-1, 3  IPv6 flow label      1 to 3  *label* (release 1.1 only): byte *L*\+1
-                                   bits [3:0] = *label* [19:16], byte *L*\+2 =
-                                   *label* [15:8], byte *L*\+3 = *label* [7:0]
+1, 3  IPv6 flow label      1 to 3  *label* (release 1.1 and later): byte
+                                   *L*\+1 bits [3:0] = *label* [19:16], byte
+                                   *L*\+2 = *label* [15:8], byte *L*\+3 =
+                                   *label* [7:0]
 ====  ===================  ======  =============================================
 
 fold(*x*) adds the bits above bit 15 back into the lower 16 bits until none
@@ -329,8 +337,8 @@ Equal Cost Multipath Routing and Link Aggregation in Tunnels", RFC 6438):
 
 The value 0 marks an unlabeled packet ("IPv6 Flow Label Specification",
 RFC 6437), so it is never sent. Release 1.0 writes no flow label, and the
-three bytes are sent as steps 1 and 2 of section 6.1 leave them. Both
-releases send byte *L* and bits [7:4] of byte *L*\+1 (version and traffic
+three bytes are sent as steps 1 and 2 of section 6.1 leave them. Every
+release sends byte *L* and bits [7:4] of byte *L*\+1 (version and traffic
 class) as steps 1 and 2 leave them.
 
 6.3 NSH
@@ -364,7 +372,7 @@ section 2.2, requires of a service function forwarder, and releases 1.0 to
 asserts at the second or third rising edge of ``clk`` after ``rst_n`` falls
 and ends at the second or third rising edge after ``rst_n`` rises. ``rst_n``
 must stay low for at least 3 cycles of ``clk`` (3.0 ns, or 2.4 ns in
-release 1.2). Assertion and release take
+releases 1.2 to 1.6). Assertion and release take
 the same number of edges, because one synchronizer serves both. A shorter pulse that the
 synchronizer samples low at one edge still gives one cycle of internal reset,
 which has the full effect described below.
@@ -401,7 +409,8 @@ tunnel is updated as follows:
 1. Write the new template into a row that no next-hop entry names (five
    WRITE_LO and WRITE_HI pairs).
 2. Rewrite the next-hop entry to name the new row (one pair).
-3. Once the write ack of step 2 has been returned, the old row is free.
+3. Once the write ack of step 2 has been returned, the old row is free if no
+   other next-hop entry names it.
 
 Every header then carries either the old or the new template in full.
 
@@ -451,4 +460,5 @@ a random table write, the following order must be kept:
 3. Start ``clk`` with ``rst_n`` still 0 for at least 3 cycles, then release
    ``rst_n``.
 
-``clk`` and ``scan_clk`` never run together.
+``clk`` and ``scan_clk`` never run together. Entering a scan test discards
+every descriptor and beat in flight, as a reset does (section 7).

@@ -2130,10 +2130,10 @@ since a lookup reads one of four banks.
 19.4 Data that the header does not use
 --------------------------------------
 
-No beat reaches lanes 0 to 45 and template bytes 0 to 5 are not stored
-(section 3), so those lanes have no register. Of the remaining registers,
-the flip-flops whose output never toggles in the workload are those that
-load a constant or are never loaded. They number 2,217 of 6,110 and take
+No beat reaches lanes 0 to 45 and template bytes 0 to 5 are not
+registered in the header path (section 3), so those lanes have no register.
+Of the remaining registers, the flip-flops whose output never toggles in the
+workload are those that load a constant or are never loaded. They number 2,217 of 6,110 and take
 1.21 mW, of which the idle holding-queue entries hold 1,312 at 0.29 mW.
 In the 544 template-byte, 592 merge, 592 fixup and 592 aligner flip-flops
 of the header, 97, 63, 47 and 20 never toggle, and no whole byte lane

@@ -105,11 +105,11 @@ The insertion and skew of release 1.2 are those of its release record
 
 The requirements estimate about 50,000 instances. The design synthesizes to
 about 23,400 (release 1.0), because no beat reaches output lanes 0 to 45 and
-template bytes 0 to 5 are never stored; nothing was padded or cut (the
-specification, section 12). Release 1.6 keeps the holding queue's
-`HOLD_DEPTH` of 3 and synthesizes to 24,393 cells; a synthesis of its
-patched copy with a depth of 2, not laid out, gives 22,439. Against the
-planned 23,400 the two lie 993 and 961 cells off. The depth stays as set at
+template bytes 0 to 5 are not registered in the header path; nothing was
+padded or cut (the specification, section 12). Release 1.6 keeps the
+holding queue's `HOLD_DEPTH` of 3 and synthesizes to 24,393 cells; a
+synthesis of its patched copy with a depth of 2, not laid out, gives 22,439.
+Against the planned 23,400 the two lie 993 and 961 cells off. The depth stays as set at
 the first synthesis, and the idle entries cost about 0.15 mW on the
 workload (specification, section 19.6). Figures through the SRAMs, the
 power and the IR drop rest on the SRAM's typical-only view and are
